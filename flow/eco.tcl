@@ -6,14 +6,11 @@ read_db $build/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 
 # parasitics from the routed layout, slow rules at ss and fast rules at ff
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner rc} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rules.$rc.calibre
-    write_spef $build/reports/eco_${mode}_$corner.spef
-}
+set spef $build/reports/eco_$mode
+exec env EXTRACT_ODB=$build/$::env(ECO_INPUT).odb EXTRACT_CORNERS=[list ss max ff min] EXTRACT_PREFIX=$spef \
+    openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/reports/eco_${mode}_$corner.spef
+    read_spef -corner $corner ${spef}_$corner.spef
 }
 
 # One session for each mode, as sign-off times them. Only hold is repaired in the shift mode.
@@ -27,6 +24,7 @@ if {$mode eq "func"} {
 }
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/route_layers.tcl
 set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] [get_pins *u_sram/clk*]
 
 set setup [expr {$mode eq "func" ? [sta::worst_slack_cmd max] : 0.0}]
@@ -35,7 +33,7 @@ puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode [ex
 if {$setup >= 0 && $hold >= 0} {
     puts "nothing to repair"
     close [open $build/reports/hold_cells_eco_$mode.txt w]
-    write_db $build/$::env(ECO_OUTPUT).odb
+    file copy -force $build/$::env(ECO_INPUT).odb $build/$::env(ECO_OUTPUT).odb
     exit
 }
 
@@ -108,12 +106,12 @@ foreach net [$block getNets] {
     }
 }
 puts "nets routed again: $rerouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 set round 0
 while {[check_antennas -report_file $build/reports/eco_${mode}_antennas.txt] && $round < 3} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
     global_connect
     detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
     incr round

@@ -50,7 +50,7 @@ export TAP_DISTANCE ?= 14
 export SCAN_CHAINS ?= 16
 
 # placement
-export PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY ?= 0.40
 export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export SETUP_MARGIN ?= 0.0

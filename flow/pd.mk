@@ -17,6 +17,7 @@ export HOLD_BUFFER_PERCENT ?= 20
 
 # routing
 export GRT_ADJUSTMENTS ?= met1 0.2 met2 0.1 met3 0.1 met4 0 met5 0
+export GRT_ITERATIONS ?= 30
 export DRT_END_ITERATION ?= 32
 
 # finish and views
@@ -33,18 +34,20 @@ CTS_KEY := $(call stage_key,flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl $(F
     $(PLACE_KEY) $(CTS_CLOCKS) $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_BUFFER) $(CTS_CLUSTER_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) \
     $(CTS_CLUSTER_DIAMETER) $(CTS_FANOUT) $(CTS_GATE_GROUP) $(CTS_BALANCE_PASSES) $(CTS_BALANCE_STEP) \
     $(MAX_UTILIZATION) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
-ROUTE_KEY := $(call stage_key,flow/route.tcl flow/corners.tcl $(FUNC_SDC),$(CTS_KEY) $(GRT_ADJUSTMENTS) \
-    $(DRT_END_ITERATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-ECO_KEY := $(call stage_key,flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY))
+GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC),$(CTS_KEY) \
+    $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+ROUTE_KEY := $(call stage_key,flow/route.tcl flow/route_layers.tcl,$(GRT_KEY) $(DRT_END_ITERATION))
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt,$(ECO_KEY) $(FILL_CELLS) \
     $(KLAYOUT_VERSION))
 VIEWS_KEY := $(call stage_key,flow/views.tcl flow/abstract.tcl constraints/flu_func.sdc constraints/flu_shift.sdc, \
     $(FINISH_KEY) $(VIEW_CORNERS))
 
-.PHONY: cts route eco finish views signoff clock-report hold-report utilization-report \
+.PHONY: cts global-route route eco finish views signoff clock-report hold-report utilization-report \
     clock-report-bad hold-report-bad utilization-report-bad
 
 cts: $(FLU_BUILD)/6_cts.stamp
+global-route: $(FLU_BUILD)/7_global_route.stamp
 route: $(FLU_BUILD)/7_route.stamp
 eco: $(FLU_BUILD)/8_eco.stamp
 finish: $(FLU_BUILD)/9_finish.stamp
@@ -54,7 +57,11 @@ views: $(FLU_BUILD)/10_views.stamp
 $(FLU_BUILD)/6_cts.stamp: FORCE $(FLU_BUILD)/5_place.stamp
 	$(call run_stage,$@,$(CTS_KEY),{ $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_shift.tcl; })
 
-$(FLU_BUILD)/7_route.stamp: FORCE $(FLU_BUILD)/6_cts.stamp
+# global route with repair and antenna diodes, then the detailed route from the saved guides
+$(FLU_BUILD)/7_global_route.stamp: FORCE $(FLU_BUILD)/6_cts.stamp
+	$(call run_stage,$@,$(GRT_KEY),$(OPENROAD) flow/global_route.tcl)
+
+$(FLU_BUILD)/7_route.stamp: FORCE $(FLU_BUILD)/7_global_route.stamp
 	$(call run_stage,$@,$(ROUTE_KEY),$(OPENROAD) flow/route.tcl)
 
 # shift mode first, then the functional mode, which also takes the last setup misses

@@ -37,6 +37,59 @@ the most free tracks. That run was stopped, and met1 was given 0.2 for the final
 higher sets that the kit's notes suggest for the lower layers did not reach zero overflow within
 the time above and were stopped.
 
+Detailed routing on the final set
+---------------------------------
+
+The placement of the first run with the final tree, routed globally with 0.2, 0.1, 0.1, 0, 0,
+was taken through detailed routing on 8 threads. The violations after each iteration were::
+
+    36626 22011 20351 5927 2351 1446 1073 1023 1004 706 452 342 287 219 214 200
+
+Iteration 0 had 15,139 met1 shorts and 4,985 met1 spacing violations; after iteration 7 the
+rest was 551 met1 shorts, 304 met1 spacing violations and 161 on met2 and met3. Iterations took
+9 minutes at first and 3 to 4 later. The run was stopped after iteration 16, since the
+placement it routed was no longer current, and its last figure is the trend for the stitched
+placement.
+
+Stitched placement
+------------------
+
+On the placement with stitched chains and the tree of `2026-12-20-shift-hold.rst`_, the same
+layer set did not reach zero overflow. After 54 extra iterations of the global router the run
+was stopped, and a separate run of 30 iterations ended with 764 overflowing edges::
+
+    met3            783202        117628           15.02%             3 /  1 / 227
+    met4            595880         62917           10.56%             1 /  5 / 354
+    met5            129384          7996            6.18%             1 /  1 / 85
+
+Of the overflow in its congestion report, 317 of 433 lay in cells of zero capacity at the tile
+macros' edges beside the column channel, where only the SRAM pins are, and further iterations
+do not move it. ``flow/route.tcl`` therefore allows congestion after 30 iterations
+(``GRT_ITERATIONS``) and leaves the pin access to the detailed router, whose result must be
+clean instead.
+
+In the flow the global router then ran its 30 iterations five times over and was stopped after
+1 hour 40 minutes. The clock nets are routed first (2,952 of them), and each time the router
+demotes a net with a non-default rule to ease congestion, it starts its iterations again. The
+trunk rule then doubled width and spacing on every layer. Limited to met4 and met5, as the plan
+has it, the router still restarted a third time in 30 minutes, so the rule is now set after
+global routing, for the detailed router only.
+
+With the rule set later, the global route took one round of 30 iterations (15 minutes) and
+left 655 overflowing edges (61 on met1, 78 on met2, 246 on met3, 211 on met4, 59 on met5).
+Repair on its parasitics then found 652 slew and 27 capacitance violations, 13 setup endpoints
+and 370 hold endpoints (175 hold buffers). The first round of antenna repair added 956 jumpers
+and 2,123 diodes, and its reroute of the touched nets was still in the global router's maze
+iterations 50 minutes later, as a stack trace of the process showed::
+
+    grt::FastRouteCore::mazeRouteMSMD(...)
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    grt::GlobalRouter::repairAntennas(...)
+
+The run was stopped, and antenna repair now allows congestion too, in three rounds.
+
+.. _2026-12-20-shift-hold.rst: 2026-12-20-shift-hold.rst
+
 Not checked
 -----------
 

@@ -20,6 +20,8 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-20-planned-clock-tree.rst`_       clock tree  +0.082 (clk_pat)     0.000       +0.051      not run     not run     662,047
 `2026-12-20-global-route-layers.rst`_      global rt.  +0.01 (clk_pat)      0.00        +0.03       0           not run     671,673
 `2026-12-20-shift-hold.rst`_               clock tree  +0.312 (clk_pat)     0.000       +0.047      not run     not run     677,577
+`2026-12-20-placement-density.rst`_        placement   -0.077 (clk_pat)     -0.077      not timed   not run     not run     624,212
+`2026-12-20-placement-density.rst`_        global rt.  -0.05 (not split)    -0.06       +0.04       0           not run     not read
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -29,6 +31,7 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-20-global-route-layers.rst: 2026-12-20-global-route-layers.rst
 .. _2026-12-20-shift-hold.rst: 2026-12-20-shift-hold.rst
 .. _2026-12-20-stitched-placement.rst: 2026-12-20-stitched-placement.rst
+.. _2026-12-20-placement-density.rst: 2026-12-20-placement-density.rst
 
 The placed layout of the latest run, from ``make flow-image``, shows the ten macros and the
 logic placed around them, without taps and the power grid:

@@ -54,8 +54,8 @@ Each flow stage is redone when the hash of its inputs changes, so a fresh checko
 
 ## Documents
 
-The implementation plan (`doc/plan.rst`) is the specification of the implementation with its
-floorplan and clocking. What is seen at the ports and registers is in the interface specification
-(`doc/interface.rst`), the review findings and their fixes in `doc/design_review.rst`, and the notes
-for chip integration in `doc/integration.rst`. `runs/` holds the table of runs and a record of each
-run that decided something.
+The documents in `doc/` start from its index. *Katowice-FLU implementation plan* is the
+specification of the implementation with its floorplan and clocking. What is seen at the ports and
+registers is in *Katowice-FLU interface specification*, the review findings and their fixes in
+*Design review*, and the notes for chip integration in *Katowice-FLU integration notes*. `runs/`
+holds the table of runs and a record of each run that decided something.
