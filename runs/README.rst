@@ -22,6 +22,7 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-20-shift-hold.rst`_               clock tree  +0.312 (clk_pat)     0.000       +0.047      not run     not run     677,577
 `2026-12-20-placement-density.rst`_        placement   -0.077 (clk_pat)     -0.077      not timed   not run     not run     624,212
 `2026-12-20-placement-density.rst`_        global rt.  -0.05 (not split)    -0.06       +0.04       0           not run     not read
+`2026-12-20-clock-root-split.rst`_         clock tree  not timed            not timed   not timed   not run     not run     not read
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -32,6 +33,7 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-20-shift-hold.rst: 2026-12-20-shift-hold.rst
 .. _2026-12-20-stitched-placement.rst: 2026-12-20-stitched-placement.rst
 .. _2026-12-20-placement-density.rst: 2026-12-20-placement-density.rst
+.. _2026-12-20-clock-root-split.rst: 2026-12-20-clock-root-split.rst
 
 The placed layout of the latest run, from ``make flow-image``, shows the ten macros and the
 logic placed around them, without taps and the power grid:
