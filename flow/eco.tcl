@@ -4,10 +4,17 @@ set mode $::env(ECO_MODE)
 source flow/corners.tcl
 read_db $build/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
+source flow/net_names.tcl
+if {$renamed > 0} {
+    write_db $build/$::env(ECO_INPUT)_named.odb
+    set input $build/$::env(ECO_INPUT)_named.odb
+} else {
+    set input $build/$::env(ECO_INPUT).odb
+}
 
 # parasitics from the routed layout, slow rules at ss and fast rules at ff
 set spef $build/reports/eco_$mode
-exec env EXTRACT_ODB=$build/$::env(ECO_INPUT).odb EXTRACT_CORNERS=[list ss max ff min] EXTRACT_PREFIX=$spef \
+exec env EXTRACT_ODB=$input EXTRACT_CORNERS=[list ss max ff min] EXTRACT_PREFIX=$spef \
     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
     read_spef -corner $corner ${spef}_$corner.spef
@@ -33,7 +40,7 @@ puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode [ex
 if {$setup >= 0 && $hold >= 0} {
     puts "nothing to repair"
     close [open $build/reports/hold_cells_eco_$mode.txt w]
-    file copy -force $build/$::env(ECO_INPUT).odb $build/$::env(ECO_OUTPUT).odb
+    file copy -force $input $build/$::env(ECO_OUTPUT).odb
     exit
 }
 

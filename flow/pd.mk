@@ -37,7 +37,7 @@ CTS_KEY := $(call stage_key,flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl $(F
 GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC),$(CTS_KEY) \
     $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 ROUTE_KEY := $(call stage_key,flow/route.tcl flow/route_layers.tcl,$(GRT_KEY) $(DRT_END_ITERATION))
-ECO_KEY := $(call stage_key,flow/eco.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY))
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt,$(ECO_KEY) $(FILL_CELLS) \
     $(KLAYOUT_VERSION))
 VIEWS_KEY := $(call stage_key,flow/views.tcl flow/abstract.tcl constraints/flu_func.sdc constraints/flu_shift.sdc, \
