@@ -29,6 +29,8 @@ if {$mode eq "func"} {
     # registers of one clock get hold repair too; the sign-off modes hold them.
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
+# wire parasitics for the new and changed nets, which the extracted files don't cover
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/route_layers.tcl
@@ -58,25 +60,39 @@ proc connections {} {
 }
 set places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc unchanged {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::places $name] &&
+        [dict get $::places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
 set before [connections]
 
 # repair on the routed parasitics
 # Cells that were there before keep their places; only new and resized cells move.
+# The saved guides miss the diodes that antenna repair added after the detailed route, and
+# repair builds its trees from the guides (RSZ-0074 on such a net), so the guides are made anew
+# from the routed database first. The wires stay as they are.
+global_route -allow_congestion
 global_route -start_incremental
 if {$mode eq "func"} {
+    # Slew and capacitance first: the diodes that antenna repair added after the detailed route
+    # load their nets, and a first sign-off run on the routed database found 1,232 pins over the
+    # slew limit at ss and three SRAM outputs over their capacitance limit.
+    repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# Cells that neither moved nor changed size are locked, so that only new and resized cells move.
 set record [open $build/reports/hold_cells_eco_$mode.txt w]
 set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $places [$inst getName]]} {
         puts $record "[$inst getName] [[$inst getMaster] getName]"
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -87,10 +103,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed or moved are removed and routed again.
+# Wires of every net whose pins changed, moved or were resized are removed and routed again.
 set moved {}
 foreach inst [$block getInsts] {
-    if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+    if {![unchanged $inst]} {
         dict set moved [$inst getName] 1
     }
 }

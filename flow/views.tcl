@@ -16,6 +16,8 @@ write_spef $views/flu_$corner.spef
 if {![file exists $views/flu_$corner.spef] || [file size $views/flu_$corner.spef] == 0} {
     error "no parasitics were extracted at $corner"
 }
+# The timer sees extracted parasitics only once they are read back.
+read_spef $views/flu_$corner.spef
 
 # timing view
 # The model is written from a copy of the functional constraints without the driving cells,

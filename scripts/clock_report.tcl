@@ -36,6 +36,10 @@ if {$parasitics eq "extract"} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file \
         $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corners $corner rc].calibre
+    # The timer sees extracted parasitics only once they are read back from a SPEF file.
+    set spef [file rootname $odb]_clock_report_$corner.spef
+    write_spef $spef
+    read_spef $spef
 } elseif {$parasitics eq "placement"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement

@@ -26,6 +26,10 @@ if {$routed == 0} {
 }
 define_process_corner -ext_model_index 0 tt
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+# The timer sees extracted parasitics only once they are read back from a SPEF file.
+set spef [file rootname $::env(HOLD_REPORT_ODB)]_hold_report_$::env(HOLD_REPORT_MODE).spef
+write_spef $spef
+read_spef $spef
 
 set ::clock_tree_built 1
 read_sdc $::env($sdc)

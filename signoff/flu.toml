@@ -64,6 +64,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "dlxtn lockup latches hold the last bit of one clock domain for half a shift cycle where a scan chain passes into the next domain"
 
+# The record builders load their site number into the top two record bits. Those bits have no
+# reset, so synthesis takes their power-up value as the constant they load and removes the bits
+# that are 1; the FIFO entries then read the constant.
+[[retimed]]
+registers = ["g_site[1].u_builder.record[62]", "g_site[2].u_builder.record[63]", "g_site[3].u_builder.record[62]", "g_site[3].u_builder.record[63]"]
+reason = "synthesis replaces the site-number bits of the record builders, loaded with a constant and without reset, by that constant"
+
 # crossings between the three clocks
 [[crossing]]
 scheme = "synchroniser"
