@@ -12,6 +12,14 @@ if {$renamed > 0} {
     set input $build/$::env(ECO_INPUT).odb
 }
 
+# With ECO_REPAIR at 0 the stage only renames, and the routed database goes on as it is.
+if {!$::env(ECO_REPAIR)} {
+    puts "ECO repair is off"
+    close [open $build/reports/hold_cells_eco_$mode.txt w]
+    write_db $build/$::env(ECO_OUTPUT).odb
+    exit
+}
+
 # parasitics from the routed layout, slow rules at ss and fast rules at ff
 set spef $build/reports/eco_$mode
 exec env EXTRACT_ODB=$input EXTRACT_CORNERS=[list ss max ff min] EXTRACT_PREFIX=$spef \
@@ -103,13 +111,34 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed, moved or were resized are removed and routed again.
+# Wires of every net whose pins changed, moved or were resized are removed and routed again,
+# and so are the wires of the cells beside them in their row: the first ECO's detailed route
+# stopped with DRT-1231 on a pin next to a resized cell, whose old wire then had no access point.
 set moved {}
+set rows {}
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     if {![unchanged $inst]} {
         dict set moved [$inst getName] 1
     }
 }
+set neighbours 0
+foreach name [dict keys $moved] {
+    set box [[$block findInst $name] getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x_min x_max other
+        if {$x_max >= [$box xMin] - $margin && $x_min <= [$box xMax] + $margin && ![dict exists $moved $other]} {
+            dict set moved $other 1
+            incr neighbours
+        }
+    }
+}
+puts "cells beside changed cells whose nets are routed again: $neighbours"
 set after [connections]
 set rerouted 0
 foreach net [$block getNets] {

@@ -20,6 +20,12 @@ export GRT_ADJUSTMENTS ?= met1 0.2 met2 0.1 met3 0.1 met4 0 met5 0
 export GRT_ITERATIONS ?= 30
 export DRT_END_ITERATION ?= 32
 
+# ECO on the routed database: 1 repairs slew, setup and hold on extracted parasitics, 0 only
+# renames the clock nets apart from their buffers. It is 0 until the repair's detailed route
+# passes: on the first routed layout it stopped with DRT-1231 (a pin without an access point
+# beside the repaired cells), twice, and the sign-off run was made on the routed layout as it is.
+export ECO_REPAIR ?= 0
+
 # finish and views
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export PHYSICAL_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_1 $(FILL_CELLS)
@@ -37,7 +43,7 @@ CTS_KEY := $(call stage_key,flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl $(F
 GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC),$(CTS_KEY) \
     $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 ROUTE_KEY := $(call stage_key,flow/route.tcl flow/route_layers.tcl,$(GRT_KEY) $(DRT_END_ITERATION))
-ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY))
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR))
 FINISH_KEY := $(call stage_key,flow/finish.tcl flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt,$(ECO_KEY) $(FILL_CELLS) \
     $(KLAYOUT_VERSION))
 VIEWS_KEY := $(call stage_key,flow/views.tcl flow/abstract.tcl constraints/flu_func.sdc constraints/flu_shift.sdc, \
