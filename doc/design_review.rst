@@ -181,3 +181,39 @@ or the drop analysis with feeds at the die edge.
        A copy of the RTL without the builder term passes every bench run.
      - ``test=review`` holds the four records in the full FIFOs instead, which checks the FIFO
        term
+
+Results on the routed layout
+----------------------------
+
+The findings whose fix names the clock report, the scan check or the sign-off run were measured
+on the first routed layout, as the runs record *First full pass* gives it: the routed database
+with its clock nets renamed and without the ECO stage's repairs, taken through fill, GDS and a
+whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Result
+   * - 5
+     - Clock slew at tt holds at every register and macro clock pin (worst 0.124 ns, none of
+       13,359 pins over 0.150 ns), so the split tile leaves do what the fix intends. Insertion
+       and skew miss: clk_pat 3.893 ns and 0.692 ns at ss, against 3.5 ns and 0.6 ns; clk_drain
+       4.227 ns and 0.605 ns, hclk 4.017 ns and 0.742 ns, against 4.0 ns and 0.6 ns. In the
+       sign-off run, hold at ff misses at one endpoint by 0.001 ns, a FIFO entry and not an SRAM
+       input; no SRAM input misses hold. All are listed in ``signoff/pending``.
+   * - 6
+     - The CI floorplan check passes. The trunk runs down the column channel as planned, but the
+       single root buffer drives 0.6 pF of trunk, and clk_pat's insertion misses (case 5).
+   * - 7
+     - Recovery and removal on the hclk domain pass in the sign-off run in both modes at every
+       corner.
+   * - 9
+     - Utilization is 46.05% at global placement and 49.26% in the routed layout (utilization
+       report).
+   * - 11
+     - The CI scan check passes, the scan shift simulation of the routed netlist passes every
+       chain under the three clock skews, and the crossings check passes.
+   * - D
+     - The crossings check passes.

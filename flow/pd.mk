@@ -124,12 +124,15 @@ utilization-report: $(FLU_BUILD)/9_finish.stamp
 # the report fails on every limit that the case breaks.
 BAD_DIR := $(FLU_BUILD)/check_bad
 
+# The clock case swaps cells on the routed layout, whose wires then miss the new pins and give
+# the extractor nets without connections, so it is judged on placement parasitics.
 clock-report-bad: $(FLU_BUILD)/9_finish.stamp
 	@mkdir -p $(BAD_DIR)
 	@BAD_SOURCE_ODB=$(FLU_BUILD)/final.odb BAD_ODB=$(BAD_DIR)/clock_bad.odb $(OPENROAD) tests/cases/clock_report_bad.tcl \
 	    > $(REPORT_LOGS)/clock_report_bad_case.log 2>&1 || { tail -20 $(REPORT_LOGS)/clock_report_bad_case.log; exit 1; }
 	@for corner in ss tt; do \
-	    if CLOCK_REPORT_ODB=$(BAD_DIR)/clock_bad.odb CLOCK_REPORT_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+	    if CLOCK_REPORT_ODB=$(BAD_DIR)/clock_bad.odb CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_PARASITICS=placement \
+	            $(OPENROAD) scripts/clock_report.tcl \
 	            > $(REPORT_LOGS)/clock_report_bad_$$corner.log 2>&1; then \
 	        echo "the clock report passed the bad layout at $$corner"; exit 1; \
 	    fi; \

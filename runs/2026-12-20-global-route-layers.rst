@@ -89,6 +89,8 @@ iterations 50 minutes later, as a stack trace of the process showed::
 The run was stopped, and antenna repair now allows congestion too, in three rounds.
 
 .. _2026-12-20-shift-hold.rst: 2026-12-20-shift-hold.rst
+.. _2026-12-20-stock-clock-tree.rst: 2026-12-20-stock-clock-tree.rst
+.. _2026-12-20-planned-clock-tree.rst: 2026-12-20-planned-clock-tree.rst
 
 Not checked
 -----------

@@ -23,6 +23,8 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-20-placement-density.rst`_        placement   -0.077 (clk_pat)     -0.077      not timed   not run     not run     624,212
 `2026-12-20-placement-density.rst`_        global rt.  -0.05 (not split)    -0.06       +0.04       0           not run     not read
 `2026-12-20-clock-root-split.rst`_         clock tree  not timed            not timed   not timed   not run     not run     not read
+`2026-12-20-first-full-pass.rst`_          routed      -0.711 (clk_pat)     -3.874      -0.001 ff   0           0           727,834
+`2026-12-20-eco-trials.rst`_               ECO         +0.001 (estimate)    not timed   not timed   not run     not run     not read
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -34,9 +36,17 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-20-stitched-placement.rst: 2026-12-20-stitched-placement.rst
 .. _2026-12-20-placement-density.rst: 2026-12-20-placement-density.rst
 .. _2026-12-20-clock-root-split.rst: 2026-12-20-clock-root-split.rst
+.. _2026-12-20-first-full-pass.rst: 2026-12-20-first-full-pass.rst
+.. _2026-12-20-eco-trials.rst: 2026-12-20-eco-trials.rst
 
-The placed layout of the latest run, from ``make flow-image``, shows the ten macros and the
-logic placed around them, without taps and the power grid:
+The routed layout of the first full pass, from the finish stage, without the supply nets and the
+filler:
+
+.. image:: flu_routed.png
+   :width: 600
+
+The placed layout of the same run, from ``make flow-image``, shows the ten macros and the logic
+placed around them, without taps and the power grid:
 
 .. image:: flu_placed.png
    :width: 600
