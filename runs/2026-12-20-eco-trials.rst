@@ -52,6 +52,10 @@ unchanged nets and estimates for the changed ones, before any routing.
 Not checked
 -----------
 
-Why the pin of tries 4 to 6 loses its access point was not found: the stage writes no database
-when the detailed route stops, and the pin's neighbours were not read. The next step is to write
-the database ahead of the detailed route and read the cells around that pin.
+A copy of the stage that writes the database ahead of its detailed route was run once more (on
+4 threads) to read the cells around that pin. Neither ``u_regs.shadow_delay_q[5]`` (sdfrbp_1, at
+x 231.38 um, y 726.24 um) nor any cell within 3 um of it moved or changed, and its reset net
+(``net6149``) kept its wires. The pin that loses its access point is therefore on an untouched
+cell and net. The next try is to destroy the wires of each net that the detailed route names
+in DRT-1231 and to route again, until it names none; why the router loses that access point was
+not found.

@@ -86,10 +86,10 @@ meets.
 Sign-off run
 ------------
 
-``signoff run signoff/flu.toml -j 8 --record`` on the routed layout. Its figures are in
-``runs/signoff.csv``. The verdict and the failing items::
+``signoff run signoff/flu.toml -j 8 --record`` on the routed layout, from the committed
+configuration. Its figures are in ``runs/signoff.csv``. The last line and the failing items::
 
-    FAIL  rtl          96 of 13434 registers' next states differ from the RTL ...
+    SIGNOFF FAIL flu (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
     FAIL  antenna      10 nets break an antenna rule: net1420 on met2 at _33575_/A1 (ratio 641.19, at most 400.00) ...
     FAIL  electrical   slew/func/ss_100C_1v60: 1232 pins over; worst ANTENNA_5571/DIODE 1.874 ns (at most 0.75)
                        capacitance/func/ss_100C_1v60: 3 pins over; worst g_tile[3].u_tile.u_ram.u_sram/dout1[30] 35.25 fF (at most 27.56)
@@ -99,16 +99,23 @@ Sign-off run
                        hold/shift/ff_n40C_1v95: the same endpoint
     FAIL  clocks       port_skew/func/ss_100C_1v60/hclk: 0.66561 ns (at most 0.6), u_regs.error_first_q$_DFF_PN0_/CLK at 3.275, mean 3.94
 
-The rtl line is from a first run without the record: the record builders' site bits are loaded
-with a constant and have no reset, synthesis replaced the four bits that are 1 by the constant,
-and the FIFO entries that read them then differ. They are now listed as retimed registers; the
-result of the recorded run is in the README.
+Each failing item has its row in ``signoff/pending``. The rows were written while this run was
+under way, and the run read the list before them, so its verdict is FAIL and not OPEN; a run
+with the rows in place was not made.
 
-Passed in that run: lock, design, bench, coverage, mutants (96.7% and 90.0%), gatesim (24 of
-24), size, equiv, structure, crossings, placement, macros, grid, routing (no router violation),
-power (138.1 mW at ss, an estimate, since the SRAM power rests on the typical view and
-``power.macro_mw``), ir (0.47%, 7.5 mV), lvs, drc (no violation; density not checked), corners,
-parasitics, sdc, constrained, exceptions, goals. The drc check took 56 minutes of the run's 62.
+An earlier run on the same layout, without the record, also failed rtl: 96 of 13,434 registers'
+next states differed from the RTL. The record builders load their site number into the top two
+record bits, which have no reset, and synthesis replaced the four bits that are 1 by the
+constant, so the FIFO entries that read them differed. They are now listed as retimed registers,
+and the recorded run passes rtl, with 211 of 40,787 compare points resting on 20,000 random
+cycles.
+
+Passed in the recorded run: lock, design, bench, coverage, mutants (96.7% and 90.0%), gatesim
+(24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, routing (no router
+violation), power (138.1 mW at ss, an estimate, since the SRAM power rests on the typical view
+and ``power.macro_mw``), ir (0.47%, 7.5 mV, an estimate), lvs, drc (no violation; density not
+checked), corners, parasitics, sdc, constrained, exceptions, goals. The drc check took 56 minutes
+of the run's 59.
 
 Figures of the layout: die 2,921.0 x 2,439.84 um (7.127 mm2), core 2,900.76 x 2,418.08 um,
 51,144 placed cells, 727,834 um2 of cells, 4.10 m of wire, 440,071 vias.
