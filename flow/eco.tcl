@@ -54,6 +54,34 @@ if {$setup >= 0 && $hold >= 0} {
     exit
 }
 
+# Detailed route of the changed nets. When the router stops on a pin without an access point
+# (DRT-1231), the wires of that pin's net are removed too and the route runs again.
+proc route_changed {report} {
+    for {set try 0} {$try < 6} {incr try} {
+        if {![catch {tee -variable output [list detailed_route -output_drc $report \
+                -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]} error]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![llength $pins]} {
+            error $error
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin, which is not in the database"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "DRT-1231 on $pin: the wires of [$net getName] are routed again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "the detailed route still stops on pins without access points"
+}
+
 # snapshot of places and connections
 proc connections {} {
     set found {}
@@ -160,12 +188,12 @@ foreach net [$block getNets] {
 puts "nets routed again: $rerouted"
 global_route -end_incremental -allow_congestion
 global_connect
-detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+route_changed $build/reports/eco_${mode}_drc.rpt
 set round 0
 while {[check_antennas -report_file $build/reports/eco_${mode}_antennas.txt] && $round < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
     global_connect
-    detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+    route_changed $build/reports/eco_${mode}_drc.rpt
     incr round
 }
 

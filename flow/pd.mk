@@ -21,9 +21,10 @@ export GRT_ITERATIONS ?= 30
 export DRT_END_ITERATION ?= 32
 
 # ECO on the routed database: 1 repairs slew, setup and hold on extracted parasitics, 0 only
-# renames the clock nets apart from their buffers. It is 0 until the repair's detailed route
-# passes: on the first routed layout it stopped with DRT-1231 (a pin without an access point
-# beside the repaired cells), twice, and the sign-off run was made on the routed layout as it is.
+# renames the clock nets apart from their buffers. It is 0 until the repair's detailed route is
+# seen to end clean: on the first routed layout it stopped with DRT-1231 (a pin without an access
+# point) in three tries, and the sign-off run was made on the routed layout as it is. The route
+# now destroys the wires of the net that DRT-1231 names and runs again.
 export ECO_REPAIR ?= 0
 
 # finish and views

@@ -30,8 +30,13 @@ says otherwise.
     detailed route (597 nets routed again)
 5   ``DRT-1231`` on the same pin                                repair held to cells of the same footprint
                                                                 (``-match_cell_footprint``), on 6 threads
-6   ``DRT-1231`` on the same pin; the repair still resized 144  stage left off by default (``ECO_REPAIR`` 0)
-    cells
+6   ``DRT-1231`` on the same pin; the repair still resized 144  the detailed route catches DRT-1231, destroys the wires of
+    cells                                                       the net of each pin that it names and runs again (on 5
+                                                                threads); stage left off by default (``ECO_REPAIR`` 0)
+7   got past DRT-1231 after destroying the wires of
+    ``net6149``; its first iteration ended with 11,670
+    violations, and the route was still running when this
+    record was written
 ==  ==========================================================  ===========================================================
 
 The repair itself, from tries 3 to 5 (``repair_design``, then ``repair_timing`` for setup and
@@ -56,6 +61,6 @@ A copy of the stage that writes the database ahead of its detailed route was run
 4 threads) to read the cells around that pin. Neither ``u_regs.shadow_delay_q[5]`` (sdfrbp_1, at
 x 231.38 um, y 726.24 um) nor any cell within 3 um of it moved or changed, and its reset net
 (``net6149``) kept its wires. The pin that loses its access point is therefore on an untouched
-cell and net. The next try is to destroy the wires of each net that the detailed route names
-in DRT-1231 and to route again, until it names none; why the router loses that access point was
-not found.
+cell and net. Try 7 destroys the wires of each net that the detailed route names in DRT-1231
+and routes again, which got the route past the pin; whether it ends clean, and the timing after
+it, were not seen. Why the router loses that access point was not found.

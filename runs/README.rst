@@ -39,6 +39,9 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-20-first-full-pass.rst: 2026-12-20-first-full-pass.rst
 .. _2026-12-20-eco-trials.rst: 2026-12-20-eco-trials.rst
 
+``signoff.csv`` holds the figures of the recorded sign-off run, written by
+``signoff run signoff/flu.toml --record``; later runs' record check compares with it.
+
 The routed layout of the first full pass, from the finish stage, without the supply nets and the
 filler:
 

@@ -14,8 +14,10 @@ The design is **not signed off**. The first full pass (routing, GDS and a whole 
 both modes at every corner) ends with SIGNOFF FAIL on the items listed in `signoff/pending`:
 setup at ss (-0.711 ns), output setup (-0.485 ns), one hold endpoint at ff (-0.001 ns), hclk port
 skew, 10 antenna nets, slew and SRAM output capacitance, and the clock insertion and skew targets
-of the own clock report. The ECO stage that would repair the timing and electrical misses stops
-in its detailed route (DRT-1231), so it is off by default (`ECO_REPAIR=0`).
+of the own clock report. The ECO stage that would repair the timing and electrical misses stopped
+in its detailed route (DRT-1231) in three tries, so it is off by default (`ECO_REPAIR=0`); its
+route now reroutes the net that DRT-1231 names, which got past the stop, but it has not yet been
+seen to end clean.
 
 ## RTL freeze
 
