@@ -34,9 +34,9 @@ says otherwise.
     cells                                                       the net of each pin that it names and runs again (on 5
                                                                 threads); stage left off by default (``ECO_REPAIR`` 0)
 7   got past DRT-1231 after destroying the wires of
-    ``net6149``; its first iteration ended with 11,670
-    violations, and the route was still running when this
-    record was written
+    ``net6149``; its first three iterations ended with
+    11,670, 6,063 and 5,576 violations, and the run was
+    stopped there, to land this pass
 ==  ==========================================================  ===========================================================
 
 The repair itself, from tries 3 to 5 (``repair_design``, then ``repair_timing`` for setup and
