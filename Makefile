@@ -6,6 +6,7 @@ include flow/pd.mk
 include formal/formal.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
+include flow/hold_analysis.mk
 
 SIGNOFF_CONFIG := signoff/flu.toml
 SIGNOFF_JOBS ?= 6
@@ -15,8 +16,9 @@ SIGNOFF_JOBS ?= 6
 all: views
 
 # testbench, design rules and mutants through the sign-off command
+# The goals wait for the whole run, since the die area goal needs the layout.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/flu.function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/flu.function
 
 ci-function: function
 

@@ -11,6 +11,7 @@
     "rtl/flu_tile.sv",
     "rtl/flu_record_builder.sv",
     "rtl/flu_record_fifo.sv",
+    "rtl/flu_record_stage.sv",
     "rtl/flu_record_arbiter.sv",
     "rtl/flu_record_buffer.sv",
     "rtl/flu_sweep.sv",

@@ -4,8 +4,9 @@ Design review
 Before design work started, concrete cases were worked through the implementation plan against the
 requirements, its budgets were recomputed, and only faults that a failing case could show were
 reported. Findings 1 to 15 are the result. Cases A to E were found afterwards by reading the plan,
-and each of them held for it. The fixes below are part of the design as the implementation plan
-and the Katowice-FLU interface specification describe it.
+and each of them held for it. Cases F and G come from the sign-off run of the first routed layout
+and changed the RTL after its freeze. The fixes below are part of the design as the implementation
+plan and the Katowice-FLU interface specification describe it.
 
 No fault was found in the forwarding of two writes against the SRAM model, the record widths, the
 port and pin counts per edge, the port budgets, the SRAM read and write setup with the 10% derate,
@@ -35,7 +36,8 @@ or the drop analysis with feeds at the die edge.
        fail record lands among the dump records.
      - serious
      - The sweep starts only when capture is disarmed, the capture and tile pipelines are idle,
-       the record builders are empty (see E) and the FIFOs are empty.
+       the record builders are empty (see E) and the FIFOs and their output stages (see F) are
+       empty.
      - ``test=sweep``, ``test=review``
    * - 3
      - The configuration changes while the pattern domain copies it. A delay written as 15 and
@@ -181,6 +183,32 @@ or the drop analysis with feeds at the die edge.
        A copy of the RTL without the builder term passes every bench run.
      - ``test=review`` holds the four records in the full FIFOs instead, which checks the FIFO
        term
+   * - F
+     - The arbiter's grant returns to the FIFO that it serves as the pop in the same cycle. The
+       outer FIFOs lie about 1 mm from the arbiter, so the path from ``u_arbiter.write_valid``
+       through the buffer-space term and the grant into ``g_site[3].u_fifo.valid`` crosses the
+       record band twice and misses setup at ss by 0.698 ns. The buffer-full term reaches the drop
+       counters' increment logic across the band (-0.305 ns), and the sweep's dump queue, about
+       1 mm from the arbiter, has the same loop (+0.20 ns).
+     - serious
+     - Each FIFO feeds a two-entry output stage beside the arbiter against two credits, and the
+       grant returns a credit. A site holds ``RECORD_FIFO_DEPTH`` records in its FIFO and stage
+       together, and a record reaches the arbiter one cycle later. The drop classification is
+       registered in the FIFO and counted a cycle later. The dump queue feeds a dump stage in the
+       same way. No path crosses the band twice in one cycle.
+     - ``test=burst`` (first drop of each site by the new rule), ``test=buffer_full``,
+       ``test=sweep``, ``test=workload``, sign-off run (setup at ss)
+   * - G
+     - The read multiplexer runs in the data phase from ``data_index_q`` and drives
+       ``ahb_hrdata`` through logic. With about 4 ns of launch latency the 9.0 ns output budget
+       leaves about 6.4 ns for it, and three ports miss output setup at ss by 0.175 ns after ECO
+       sizing (0.485 ns before).
+     - serious
+     - ``ahb_hrdata`` is driven from a register loaded at the end of the address phase. A read
+       whose address phase meets the data phase of an accepted write gets one wait state and
+       returns the value written.
+     - every run (wait states of each read checked against the rule), ``test=config``
+       (a write followed directly by a read of the same register), sign-off run (output setup)
 
 Results on the routed layout
 ----------------------------

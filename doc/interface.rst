@@ -247,10 +247,11 @@ Formats
 Record FIFOs and drops
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each site has a FIFO of RECORD_FIFO_DEPTH records (24 in this design). A record built in cycle 6
-enters its FIFO at the edge that ends cycle 6. It is dropped when the FIFO already holds
-RECORD_FIFO_DEPTH records at the start of that cycle, even if one leaves in the same cycle. Each
-drop increments one of two 16-bit saturating counters of the site:
+Each site holds up to RECORD_FIFO_DEPTH records (24 in this design) in a FIFO followed by a
+two-entry output stage. A record built in cycle 6 enters its FIFO at the edge that ends cycle 6.
+It is dropped when the site already holds RECORD_FIFO_DEPTH records in the FIFO and the stage
+together at the start of that cycle, even if one leaves in the same cycle. Each drop increments one
+of two 16-bit saturating counters of the site:
 
 .. list-table::
    :header-rows: 1
@@ -265,19 +266,29 @@ drop increments one of two 16-bit saturating counters of the site:
 
 A drop in the same cycle as the clear sticky command leaves its counter at 1.
 
-The buffer accepts one record per clk_pat cycle. An arbiter grants the non-empty FIFOs and the
-sweep's dump queue in round-robin order (site 0 to 3, then the sweep), starting after the last
-source granted, and with site 0 after a pattern reset. A grant is made in a cycle only when the buffer has space in that cycle, and the
-granted record leaves its FIFO at the end of that cycle. A record entered in a FIFO at the end
-of cycle 6 can be granted in cycle 7 at the earliest.
+The FIFO passes records to its stage against credits. It holds two credits after a pattern reset.
+In a cycle that starts with a record in the FIFO and at least one credit, the oldest record moves
+into the stage at the end of the cycle and one credit is spent.
 
-Burst bound: with the buffer not full, each FIFO is emptied at one quarter of the clk_pat rate when
-all four sites produce records. Four sites that each produce a record in every cycle therefore
-fill their FIFOs after about 4 x RECORD_FIFO_DEPTH / 3 cycles (32 cycles at depth 24) and drop
-about three of every four records after that. One to three sites producing records in every
-cycle drop nothing while the buffer has space, as long as their combined rate is at most one
-record per cycle. The exact cycle of the first drop follows from the rules above and is checked
-by the testbench.
+The buffer accepts one record per clk_pat cycle. An arbiter grants the oldest records of the four
+stages and the sweep's dump queue in round-robin order (site 0 to 3, then the sweep), starting
+after the last source granted, and with site 0 after a pattern reset. A grant is made in a cycle
+only when the buffer has space in that cycle. The granted record leaves its stage at the end of
+that cycle, and the credit returns to the site's FIFO at the same edge. A record entered in an
+empty FIFO at the end of cycle 6 is therefore in the stage at the end of cycle 7 and can be
+granted in cycle 8 at the earliest. A site that is alone in having records waiting is granted in
+every cycle.
+
+Burst bound: with the buffer not full, each site is granted once in four cycles when all four
+sites have records waiting. Let four sites each produce a record in every cycle, from vector 0
+on, with the arbiter's next search starting at site 0. Site s is then granted in cycles
+8 + s + 4j (j = 0, 1, ...), counted from the port register of vector 0, so when the record of
+vector n (n at least 3) arrives, the site holds n - floor((n + 1 - s) / 4) records. The first
+record dropped is that of the first vector for which this count reaches RECORD_FIFO_DEPTH. At
+depth 24 this is vector 32 for site 0 and vector 31 for sites 1, 2 and 3, so the FIFOs absorb
+about 4 x RECORD_FIFO_DEPTH / 3 cycles of such a burst. After that about three of every four
+records are dropped. Sites that each produce records at a fixed interval, at rates that add up to
+at most one record per cycle, drop nothing while the buffer has space.
 
 The bitmap never depends on records: it stays exact while records are dropped.
 
@@ -305,9 +316,18 @@ its address phase. IDLE and BUSY transfers complete with OKAY and no effect. ``a
 ``haddr[1:0]`` are ignored: every access is to a whole 32-bit register. Reads of unlisted addresses
 return zero, and writes to them or to read-only registers are ignored, both with OKAY.
 
-Read and write transfers complete with zero wait states and an OKAY response. A write takes effect
-at the end of its data phase, so a read in the next transfer returns the new value. A command
-write takes effect at the end of its address phase.
+Read and write transfers complete with an OKAY response. A write takes effect at the end of its
+data phase, and a command write at the end of its address phase. A read returns the registers'
+values as they are at the end of its address phase, where the read data is registered, and has no
+side effect.
+
+A read whose address phase falls in the data phase of a write gets one wait state
+(``ahb_hreadyout`` low and ``ahb_hresp`` low in its first data-phase cycle), whatever the two
+addresses are and whether or not the write is ignored. The read data is then registered at the end
+of the wait state, so a read directly after a write to the same register returns the value just
+written. A refused write does not count here, because it changes nothing: a read whose address
+phase falls in the second cycle of its ERROR response gets no wait state. Every other read, and
+every write, completes with zero wait states.
 
 A transfer that the slave refuses gets the two-cycle ERROR response: ``ahb_hreadyout`` low and
 ``ahb_hresp`` high in the first data-phase cycle, both high in the second. A refused write changes
@@ -447,10 +467,10 @@ Status delay
 
 ARMED, CONFIGURED, SWEEPING and every read-only register other than ID are copies of
 pattern-domain or drain-domain values, refreshed continuously by a handshake. A read returns a
-value that the source held at most 400 ns earlier, and every bit of one register comes from the
-same instant. After an hclk reset they read zero until the first refresh. While the pattern or
-drain domain is held in reset, its copies cannot refresh and keep the values from before the
-reset. They show the reset values within 400 ns after that domain leaves reset.
+value that the source held at most 400 ns before the read data is registered, and every bit of one
+register comes from the same instant. After an hclk reset they read zero until the first refresh.
+While the pattern or drain domain is held in reset, its copies cannot refresh and keep the values
+from before the reset. They show the reset values within 400 ns after that domain leaves reset.
 
 Commands
 --------
@@ -500,8 +520,9 @@ A sweep reads, clears, or reads and clears every word of the eight tiles, in til
 word address order 0 to 511 within a tile. A dump and a dump-and-clear emit exactly one dump record
 per word, 4,096 in all, whatever the word holds. A clear emits none. The sweep waits to start
 until capture is disarmed, the capture and tile pipelines are idle, the record builders are empty
-and the four FIFOs are empty, so every fail record of earlier vectors is written into the buffer
-before the first dump record. Dump records wait for buffer space and are never dropped.
+and the four FIFOs and their output stages are empty, so every fail record of earlier vectors is
+written into the buffer before the first dump record. Dump records wait for buffer space and are
+never dropped.
 SWEEPING is set from the command's arrival until the sweep ends. The command is acknowledged when
 the sweep ends, so BUSY stays set for the whole sweep.
 
@@ -523,8 +544,9 @@ accepts a transfer while the logic behind it is in reset: ``cmp_valid`` is ignor
    * - ``rst_pat_n``
      - Everything on clk_pat returns to its reset state: capture is disarmed, CONFIGURED is
        cleared, the applied set returns to its defaults (masks 0, delay 0, cell fields 0), the
-       vectors in the pipelines and the records in the FIFOs are discarded, the sticky pins, drop
-       counters, cycle counter and RECORDS_WRITTEN are cleared, and a running sweep is aborted.
+       vectors in the pipelines and the records in the FIFOs and output stages are discarded,
+       each FIFO gets back its two credits, the sticky pins, drop counters, cycle counter and
+       RECORDS_WRITTEN are cleared, and a running sweep is aborted.
        The bitmap contents become undefined. The record buffer is emptied on both sides. A record
        already offered on the drain port stays offered until taken. Records taken while
        ``rst_pat_n`` is asserted can still come from before the reset, and at most one record from
@@ -539,8 +561,8 @@ accepts a transfer while the logic behind it is in reset: ``cmp_valid`` is ignor
        which is not counted as a drop. A
        running sweep is aborted and sets ABORTED, and a sweep that starts while the buffer's
        pattern side is still held in reset is aborted at once. While the buffer's pattern side is held in
-       reset it counts as full, so the FIFOs keep their records and drops count as FULL.
-       Capture, the bitmap and the FIFOs are not affected.
+       reset it counts as full, so the FIFOs and stages keep their records and drops count as FULL.
+       Capture, the bitmap, the FIFOs and the stages are not affected.
    * - ``hresetn``
      - The registers, STATUS and the status copies return to their defaults, and the command in
        flight is forgotten by hclk. The pattern domain keeps running on its applied
@@ -575,7 +597,8 @@ Requests that meet
      - ERROR (hclk copy of ARMED); an apply that passes this check while the pattern domain is
        armed is refused there and sets REFUSED
    * - fail records with the buffer full
-     - they wait in the FIFOs; once a FIFO is full its new records are dropped and counted as FULL
+     - they wait in the FIFOs and stages, and once a site holds RECORD_FIFO_DEPTH records its new
+       records are dropped and counted as FULL
    * - dump records with the buffer full
      - the sweep waits, nothing is dropped
    * - STATUS W1C write and a new refusal in the same cycle

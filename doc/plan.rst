@@ -84,12 +84,24 @@ scripts find objects by them. The flop counts are estimates for the first synthe
    * - ``g_site[s].u_fifo``
      - ``flu_record_fifo``
      - clk_pat
-     - ``RECORD_FIFO_DEPTH`` x 64 flop FIFO, one clock gate per entry, drop counters
-     - 4 x 1,584 (depth 24)
+     - flop FIFO of ``RECORD_FIFO_DEPTH`` - 2 entries of 64 bits, one clock gate per entry,
+       credits of the output stage, drop counters
+     - 4 x 1,461 (depth 24)
+   * - ``g_site[s].u_stage``
+     - ``flu_record_stage``
+     - clk_pat
+     - two-entry output stage of the site's FIFO, beside the arbiter
+     - 4 x 132
+   * - ``u_dump_stage``
+     - ``flu_record_stage``
+     - clk_pat
+     - two-entry stage of the sweep's dump queue, beside the arbiter, holding the 44 bits of a
+       dump record that are not always zero
+     - 92
    * - ``u_arbiter``
      - ``flu_record_arbiter``
      - clk_pat
-     - round robin over the four FIFOs and the dump queue
+     - round robin over the four output stages and the dump stage
      - 100
    * - ``u_record_buffer``
      - ``flu_record_buffer``
@@ -105,8 +117,8 @@ scripts find objects by them. The flop counts are estimates for the first synthe
    * - ``u_regs``
      - ``flu_ahb_regs``
      - hclk, clk_pat
-     - AHB-Lite slave, configuration shadows and transfer register, command channel, status
-       snapshots
+     - AHB-Lite slave with registered read data, configuration shadows and transfer register,
+       command channel, status snapshots
      - 900
    * - ``u_pat_reset_sync``, ``u_drain_reset_sync``
      - ``flu_reset_sync``
@@ -276,24 +288,95 @@ about 0.6 + 1.5 + 0.6 + 0.8 = 3.5 ns, below the loop path.
 Record path
 -----------
 
-The record builder of a site forms at most one record per cycle from its two tiles. A FIFO per
-site holds ``RECORD_FIFO_DEPTH`` records of 64 bits. Each entry is clock-gated through
-``flu_clock_gate``. A record built while its FIFO is full is dropped and counted in one of two
-16-bit saturating counters of the site, the buffer-full counter if the record buffer is full in
-that cycle and the burst counter otherwise.
+The record builder of a site forms at most one record per cycle from its two tiles. A site holds
+``RECORD_FIFO_DEPTH`` records of 64 bits, in a FIFO of ``RECORD_FIFO_DEPTH`` - 2 entries at its
+row's height and a two-entry output stage beside the arbiter. Each FIFO entry is clock-gated
+through ``flu_clock_gate``. A record built while the site holds ``RECORD_FIFO_DEPTH`` records is
+dropped and counted in one of two 16-bit saturating counters of the site, the buffer-full counter
+if the record buffer is full in that cycle and the burst counter otherwise.
 
-The arbiter grants round robin over the four FIFOs and the sweep's dump queue, one record per
-clk_pat cycle, and only when the buffer has space. The buffer holds 256 records in two 256 x 32
-macros (low word and high word). Its 9-bit Gray pointers cross through ``flu_sync``. The drain
-side reads through a read pipeline and a skid buffer into ``drain_valid``, ``drain_data`` and
-``drain_ready``. Dump records wait for buffer space and are never dropped.
+The FIFO moves its oldest record into the stage in a cycle that starts with a record in the FIFO
+and at least one credit. It holds two credits after reset, spends one on each move and gets one
+back when the arbiter grants a record from its stage. The FIFO reaches ``RECORD_FIFO_DEPTH`` - 2
+records only while the stage is full, so the site is full exactly when the FIFO count is at that
+value and no credit is left. Both terms are registers of the FIFO.
+
+The arbiter grants round robin over the four stages and the dump stage, one record per clk_pat
+cycle, and only when the buffer has space. A record entered into an empty FIFO reaches the stage
+one edge later and can be granted in the cycle after that, one cycle later than without the stage.
+A site alone is still granted in every cycle, because the grant of one record returns the credit
+that the next move needs. The buffer holds 256 records in two 256 x 32 macros (low word and high
+word). Its 9-bit Gray pointers cross through ``flu_sync``. The drain side reads through a read
+pipeline and a skid buffer into ``drain_valid``, ``drain_data`` and ``drain_ready``. Dump records
+wait for buffer space and are never dropped.
+
+Record band timing
+~~~~~~~~~~~~~~~~~~
+
+The outer FIFOs lie about 1 mm from the arbiter. In the first routed layout the FIFOs fed the
+arbiter directly, and the grant returned to them as the pop in the same cycle. The path from
+``u_arbiter.write_valid`` through the buffer-space term and the grant into
+``g_site[3].u_fifo.valid`` crossed the record band twice and missed setup at ss by 0.698 ns
+(sign-off run of the routed layout, runs record *ECO repair of the routed layout*). The path from
+the same register through the buffer-space term into the drop counters crossed the band once but
+ended in the counters' increment logic, and missed by 0.305 ns. With the output stages, every
+path crosses the band at most once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Path
+     - Launched by
+     - Captured by
+   * - move and record
+     - FIFO ``valid``, ``credits``, ``read_pointer`` and entries
+     - stage ``held``, ``write_slot`` and ``entries``
+   * - credit return (grant)
+     - stage ``held`` and ``read_slot``, arbiter ``last_granted`` and ``write_valid``, buffer
+       space registers
+     - FIFO ``credits``
+   * - buffer full
+     - arbiter ``write_valid``, buffer space registers
+     - FIFO ``drop_full_q`` and ``drop_burst_q``
+   * - site empty
+     - FIFO ``valid`` and ``credits``
+     - ``path_idle``
+   * - dump move, record and flush
+     - sweep ``queue_valid_q``, ``stage_credits_q``, ``read_pointer_q``, queue, ``state_q``
+     - dump stage ``held``, slots and ``entries``
+   * - dump credit return (grant)
+     - as the credit return above
+     - sweep ``stage_credits_q``
+
+The drop counters count from the registered classification (``drop_full_q``, ``drop_burst_q``)
+one cycle after the drop, and the clear is delayed by one register to match, so a drop in the
+cycle of a clear still leaves its counter at 1. The counters reach the bus only through the
+status copies, and the extra cycle lies within their status delay.
+
+The stage entries are plain enable flops rather than gated entries. They hang on the arbiter's own
+clock leaves, so the short path from a stage into the arbiter's write register sees no clock
+gate's extra latency, and the record band gets no further gated branches. This costs a
+multiplexer per stage flop, about 600 cells and 0.007 mm2.
+
+The sweep's dump queue lies among the tiles, about 1 mm west of the arbiter in the first routed
+layout, and its loop through the grant into ``u_sweep.outstanding_q`` had the same shape (+0.20 ns
+in the same sign-off run). The queue therefore feeds the dump stage ``u_dump_stage`` in the same
+way. The sweep holds the dump stage's credits, flushes it with the queue when the sweep ends or
+is aborted, and ends only when the dump stage is empty, so every dump record is in the buffer
+when the sweep is acknowledged. The dump stage holds the site, bank, cell and word fields (44 bits)
+and the arbiter sees the zero fields as constants.
+
+A synthesis of this RTL at depth 24 (``make synth``) gives 34,553 cells and 13,499 flops against
+34,183 and 13,337 before the stages, and 0.428 mm2 of cells against 0.416 mm2.
 
 FIFO depth and burst bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The buffer is written once per clk_pat cycle because each record macro has one write port. When
-four sites set new bits in each cycle, each FIFO gains one record per cycle and loses one every
-four cycles, a net 0.75 per cycle. A FIFO of depth ``D`` is then full after ``D / 0.75`` cycles.
+four sites set new bits in each cycle, each site gains one record per cycle and loses one every
+four cycles, a net 0.75 per cycle. A site of depth ``D``, FIFO and stage together, is then full
+after about ``D / 0.75`` cycles.
 
 =====  ==============================
 Depth  Cycles of four-site burst
@@ -323,32 +406,45 @@ Each entry costs 64 flops and its share of the read multiplexer, about 190 cells
 sites. Depth 24 comes nearest the requirements' estimate of about 38,000 cells and is the
 design's depth. The count stays about 11% below the estimate, while the flop count is about 20%
 above the estimate of 11,000, because the synthesized logic between the registers is smaller than
-planned. At depth 24 the FIFOs absorb 32 cycles of a four-site burst.
+planned. At depth 24 the FIFOs and their stages absorb about 32 cycles of a four-site burst.
 
 Sweep
 -----
 
-``u_sweep`` issues at most one operation per cycle into the tile pipelines, in tile order 0 to 7
-and address order 0 to 511. A dump emits exactly one dump record per word, 4,096 in all. Dump
-records pass through the dump queue into the arbiter and wait for buffer space, and the sweep
-pauses while its queue is full. A clear takes 4,096 cycles (51.2 us). A dump is paced by the
-drain port. With ``drain_ready`` held high its last record leaves after about
-4,096 x 16 ns = 66 us.
+``u_sweep`` issues at most one operation per cycle into the tile pipelines, in tile order 0 to 7 and
+address order 0 to 511. A dump emits exactly one dump record per word, 4,096 in all. Dump records
+pass through the dump queue and the dump stage into the arbiter and wait for buffer space, and the
+sweep pauses while its queue is full. A clear takes 4,096 cycles (51.2 us). A dump is paced by the
+drain port. With ``drain_ready`` held high its last record leaves after about 4,096 x 16 ns = 66 us.
 
 A sweep starts only when capture is disarmed, the capture and tile pipelines are idle, the record
-builders and any register between tile and FIFO are empty, and the four FIFOs are empty. All
-fail records of earlier vectors therefore enter the buffer ahead of the first dump record. A
-pattern or drain reset aborts the sweep. The bitmap SRAMs are undefined after power-up and after
-a pattern reset, and a clear or dump-and-clear sweep must run before capture.
+builders and any register between tile and FIFO are empty, and the four FIFOs and their output
+stages are empty. All fail records of earlier vectors therefore enter the buffer ahead of the first
+dump record. A pattern or drain reset aborts the sweep. The bitmap SRAMs are undefined after
+power-up and after a pattern reset, and a clear or dump-and-clear sweep must run before capture.
 
 Commands and configuration
 --------------------------
 
-The AHB side of ``u_regs`` runs on hclk and the pattern side on clk_pat. There is one command
-channel, a four-phase request and acknowledge that carries the command code. A command write
-while any command is busy gets an AHB ERROR response and is not taken, so commands act in the
-order written. Busy shows from the write until the command has acted and the handshake is idle
-again. A sweep is acknowledged when it finishes, is refused or is aborted, and stays busy until
+The AHB side of ``u_regs`` runs on hclk and the pattern side on clk_pat. Read data leaves from
+the register ``read_data_q``, which drives ``ahb_hrdata`` with no logic after it. The read
+multiplexer is selected by the address phase and loaded at its end. A write takes effect at the end
+of its data phase, so a read whose address phase meets the data phase of an accepted write
+(``data_write_q``) gets one wait state. ``read_wait_q`` then holds ``ahb_hreadyout`` low, and the
+multiplexer is loaded at the end of the wait from the held word index (``data_index_q``), so the
+read returns the value just written. A refused write sets no ``data_write_q`` and adds no wait
+state. No read changes any state.
+
+In the first routed layout the multiplexer ran in the data phase from ``data_index_q``. With about
+4 ns of launch latency the 9.0 ns output budget left it about 6.4 ns, and three ``ahb_hrdata``
+ports missed by 0.175 ns after ECO sizing (sign-off run of the routed layout). The multiplexer now
+sits between the AHB inputs and a register, inside the 10.4 ns input budget (section Port
+budgets), and the outputs carry only the register's clock-to-output delay and the wire to the pin.
+
+There is one command channel, a four-phase request and acknowledge that carries the command code. A
+command write while any command is busy gets an AHB ERROR response and is not taken, so commands act
+in the order written. Busy shows from the write until the command has acted and the handshake is
+idle again. A sweep is acknowledged when it finishes, is refused or is aborted, and stays busy until
 then.
 
 The pattern side acknowledges without acting, and returns a result that sets the sticky REFUSED

@@ -35,6 +35,7 @@ module flu_model
   localparam int HISTORY = 64;
   localparam int PIPE_SLOTS = 8;
   localparam int FIFO_SLOTS = 32;
+  localparam int STAGE_ENTRIES = 2;
 
   localparam logic [63:0] DUMP_WORD_BITS = 64'h0000_00FF_FFFF_FF00;
   localparam logic [63:0] CYCLE_BITS = 64'h0000_0000_FFFF_FF00;
@@ -63,6 +64,12 @@ module flu_model
     bit          known;
     bit          loose;
   } vector_t;
+
+  typedef struct {
+    int          site;
+    longint      entered;
+    logic [63:0] record;
+  } offer_t;
 
   // applied state of the pattern domain
   settings_t applied;
@@ -101,6 +108,7 @@ module flu_model
   bit          fifo_loose [SITES][FIFO_SLOTS];
   int          fifo_head [SITES];
   int          fifo_count [SITES];
+  int          stage_count [SITES];
   int          fifo_peak [SITES];
   expected_t   dump_queue [$];
   int          last_granted;
@@ -136,6 +144,10 @@ module flu_model
   longint      first_drop_edge;
   logic [63:0] first_drop_record;
   bit          first_drop_burst;
+  longint      site_first_drop_edge [SITES];
+  bit          site_first_drop_burst [SITES];
+  bit          log_offers;
+  offer_t      offers [$];
   int          errors;
 
   function automatic void complain(string text);
@@ -213,6 +225,8 @@ module flu_model
     first_drop_edge = -1;
     first_drop_record = '0;
     first_drop_burst = 0;
+    clear_drop_log();
+    log_offers = 0;
     old_taken = 0;
     gap_discarded = 0;
     loose_taken = 0;
@@ -240,6 +254,7 @@ module flu_model
       drops_burst[s] = '0;
       fifo_head[s] = 0;
       fifo_count[s] = 0;
+      stage_count[s] = 0;
       fifo_peak[s] = 0;
       for (int p = 0; p < PIPE_SLOTS; p++)
         pipe_valid[p][s] = 0;
@@ -266,6 +281,7 @@ module flu_model
 
   function automatic void step();
     int occupancy [SITES];
+    int staged [SITES];
     int granted;
     int slot;
     bit space;
@@ -273,16 +289,20 @@ module flu_model
     expected_t entry;
 
     if (!in_reset) begin
-      // arbiter and FIFO entry for the cycle that ends at this edge
+      // arbiter, stage moves and FIFO entry for the cycle that ends at this edge
+      // fifo_count counts the site's records in the FIFO and its output stage, of which the oldest
+      // stage_count are in the stage
       space = !drain_hold && in_buffer < capacity;
-      for (int s = 0; s < SITES; s++)
+      for (int s = 0; s < SITES; s++) begin
         occupancy[s] = fifo_count[s];
+        staged[s] = stage_count[s];
+      end
       granted = -1;
       if (space) begin
         for (int k = 1; k <= 5; k++) begin
           int source;
           source = (last_granted + k) % 5;
-          if (source < SITES ? occupancy[source] > 0 : (sweep_active != 0 && dump_queue.size() > 0)) begin
+          if (source < SITES ? staged[source] > 0 : (sweep_active != 0 && dump_queue.size() > 0)) begin
             granted = source;
             break;
           end
@@ -293,12 +313,18 @@ module flu_model
       for (int s = 0; s < SITES; s++) begin
         if (pipe_valid[slot][s]) begin
           pipe_valid[slot][s] = 0;
+          if (log_offers)
+            offers.push_back('{s, edge_count, pipe_record[slot][s]});
           if (occupancy[s] >= RECORD_FIFO_DEPTH) begin
             drops_seen++;
             if (first_drop_edge < 0) begin
               first_drop_edge = edge_count;
               first_drop_record = pipe_record[slot][s];
               first_drop_burst = space;
+            end
+            if (site_first_drop_edge[s] < 0) begin
+              site_first_drop_edge[s] = edge_count;
+              site_first_drop_burst[s] = space;
             end
             if (space) begin
               if (drops_burst[s] != 16'hFFFF)
@@ -317,8 +343,13 @@ module flu_model
         end
       end
 
+      for (int s = 0; s < SITES; s++)
+        if (occupancy[s] > staged[s] && staged[s] < STAGE_ENTRIES)
+          stage_count[s]++;
+
       if (granted >= 0) begin
         if (granted < SITES) begin
+          stage_count[granted]--;
           entry = fail_entry(fifo_data[granted][fifo_head[granted]]);
           entry.loose = fifo_loose[granted][fifo_head[granted]];
           fifo_head[granted] = (fifo_head[granted] + 1) % FIFO_SLOTS;
@@ -363,6 +394,14 @@ module flu_model
     entry.epoch = drain_epoch;
     entry.granted_at = edge_count;
     return entry;
+  endfunction
+
+  function automatic void clear_drop_log();
+    for (int s = 0; s < SITES; s++) begin
+      site_first_drop_edge[s] = -1;
+      site_first_drop_burst[s] = 0;
+    end
+    offers.delete();
   endfunction
 
   function automatic bit record_path_idle();

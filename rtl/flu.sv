@@ -86,15 +86,21 @@ module flu #(
     logic [3:0][63:0]  record;
     logic [3:0]        builder_busy;
 
-    logic [3:0]        fifo_valid;
+    logic [3:0]        fifo_move;
     logic [3:0][63:0]  fifo_head;
     logic [3:0]        fifo_empty;
-    logic [3:0]        fifo_pop;
+    logic [3:0]        stage_valid;
+    logic [3:0][63:0]  stage_head;
+    logic [3:0]        stage_pop;
     logic [3:0][15:0]  drops_full;
     logic [3:0][15:0]  drops_burst;
 
-    logic              dump_record_valid;
-    logic [63:0]       dump_record;
+    logic              dump_move;
+    logic [43:0]       dump_fields;
+    logic              dump_flush;
+    logic              dump_stage_valid;
+    logic [43:0]       dump_stage_fields;
+    logic [63:0]       dump_stage_record;
     logic              dump_pop;
     logic              write_valid;
     logic [63:0]       write_record;
@@ -162,13 +168,25 @@ module flu #(
             .push           (record_valid[site]),
             .push_data      (record[site]),
             .buffer_full    (!buffer_space),
-            .pop            (fifo_pop[site]),
-            .valid          (fifo_valid[site]),
+            .move           (fifo_move[site]),
             .head           (fifo_head[site]),
+            .credit_return  (stage_pop[site]),
             .empty          (fifo_empty[site]),
             .clear_counters (clear_sticky),
             .drops_full     (drops_full[site]),
             .drops_burst    (drops_burst[site])
+        );
+
+        // output stage, beside the arbiter
+        flu_record_stage u_stage (
+            .clk       (clk_pat),
+            .rst_n     (rst_pat_sync_n),
+            .flush     (1'b0),
+            .move      (fifo_move[site]),
+            .move_data (fifo_head[site]),
+            .pop       (stage_pop[site]),
+            .valid     (stage_valid[site]),
+            .head      (stage_head[site])
         );
     end
 
@@ -241,21 +259,38 @@ module flu #(
         .dump_valid   (tile_dump_valid),
         .dump_addr    (tile_dump_addr),
         .dump_word    (tile_dump_word),
-        .record_valid (dump_record_valid),
-        .record       (dump_record),
-        .record_pop   (dump_pop)
+        .stage_move   (dump_move),
+        .stage_record (dump_fields),
+        .stage_credit (dump_pop),
+        .stage_flush  (dump_flush)
     );
 
     // record path
+    flu_record_stage #(
+        .WIDTH (44)
+    ) u_dump_stage (
+        .clk       (clk_pat),
+        .rst_n     (rst_pat_sync_n),
+        .flush     (dump_flush),
+        .move      (dump_move),
+        .move_data (dump_fields),
+        .pop       (dump_pop),
+        .valid     (dump_stage_valid),
+        .head      (dump_stage_fields)
+    );
+
+    // dump record: site, bank, cell, zero, word, zero lane mask
+    assign dump_stage_record = {dump_stage_fields[43:32], 12'h0, dump_stage_fields[31:0], 8'h0};
+
     flu_record_arbiter u_arbiter (
         .clk          (clk_pat),
         .rst_n        (rst_pat_sync_n),
-        .fifo_valid   (fifo_valid),
-        .fifo_head    (fifo_head),
-        .dump_valid   (dump_record_valid),
-        .dump_record  (dump_record),
+        .stage_valid  (stage_valid),
+        .stage_head   (stage_head),
+        .dump_valid   (dump_stage_valid),
+        .dump_record  (dump_stage_record),
         .buffer_space (buffer_space),
-        .fifo_pop     (fifo_pop),
+        .stage_pop    (stage_pop),
         .dump_pop     (dump_pop),
         .write_valid  (write_valid),
         .write_record (write_record)

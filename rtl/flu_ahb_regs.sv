@@ -92,17 +92,18 @@ module flu_ahb_regs (
 
     logic [9:0]              address_index;
     logic                    transfer;
+    logic                    read_transfer;
     logic                    config_access;
     logic                    command_access;
     logic                    refuse;
     logic                    accept_command;
     logic [2:0]              command_code;
 
-    logic                    data_read_q;
     logic                    data_write_q;
     logic [9:0]              data_index_q;
     logic                    error_first_q;
     logic                    error_second_q;
+    logic                    read_wait_q;
 
     logic [3:0][15:0]        shadow_pin_mask_q;
     logic [5:0]              shadow_delay_q;
@@ -164,7 +165,10 @@ module flu_ahb_regs (
     logic [3:0][15:0]        view_drops_full;
     logic [3:0][15:0]        view_drops_burst;
     logic [31:0]             view_records_written;
+    logic [9:0]              read_index;
+    logic                    read_load;
     logic [31:0]             read_data;
+    logic [31:0]             read_data_q;
 
     logic [1:0]              pattern_startup_q;
     logic                    pattern_synced;
@@ -204,6 +208,7 @@ module flu_ahb_regs (
 
     assign address_index = ahb_haddr[11:2];
     assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
+    assign read_transfer = transfer && !ahb_hwrite;
     assign config_access = address_index >= INDEX_PIN_MASK && address_index <= INDEX_CELL;
     assign command_access = address_index >= INDEX_CMD_ARM && address_index <= INDEX_CMD_CLEAR_STICKY;
     assign command_code = address_index[2:0] + 3'd1;
@@ -216,25 +221,27 @@ module flu_ahb_regs (
 
     assign accept_command = transfer && ahb_hwrite && command_access && !refuse;
 
+    // A write takes effect at the end of its data phase, so a read whose address phase overlaps
+    // that data phase gets one wait state and samples the registers at the end of it.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            data_read_q <= 1'b0;
             data_write_q <= 1'b0;
             data_index_q <= '0;
             error_first_q <= 1'b0;
             error_second_q <= 1'b0;
+            read_wait_q <= 1'b0;
         end else begin
-            data_read_q <= transfer && !ahb_hwrite;
             data_write_q <= transfer && ahb_hwrite && !refuse;
             error_first_q <= refuse;
             error_second_q <= error_first_q;
+            read_wait_q <= read_transfer && data_write_q;
             if (transfer) begin
                 data_index_q <= address_index;
             end
         end
     end
 
-    assign ahb_hreadyout = !error_first_q;
+    assign ahb_hreadyout = !(error_first_q || read_wait_q);
     assign ahb_hresp = error_first_q || error_second_q;
 
     // hclk: configuration shadows
@@ -470,6 +477,11 @@ module flu_ahb_regs (
 
     // hclk: read data
 
+    // The mux runs in the address phase and the port is driven straight from the read-data
+    // register, because the output budget leaves too little of the data phase for the mux.
+    assign read_index = read_wait_q ? data_index_q : address_index;
+    assign read_load = (read_transfer && !data_write_q) || read_wait_q;
+
     assign pattern_view = pattern_copy_valid_q ? pattern_copy_q : '0;
     assign drain_view = drain_copy_valid_q ? drain_copy_q : '0;
 
@@ -488,7 +500,7 @@ module flu_ahb_regs (
 
     always_comb begin
         read_data = '0;
-        case (data_index_q)
+        case (read_index)
             INDEX_ID: begin
                 read_data = ID_VALUE;
             end
@@ -577,7 +589,15 @@ module flu_ahb_regs (
         endcase
     end
 
-    assign ahb_hrdata = data_read_q ? read_data : '0;
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            read_data_q <= '0;
+        end else begin
+            read_data_q <= read_load ? read_data : '0;
+        end
+    end
+
+    assign ahb_hrdata = read_data_q;
 
     // clk_pat: command server
 

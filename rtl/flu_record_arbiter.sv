@@ -2,13 +2,13 @@ module flu_record_arbiter (
     input  logic             clk,
     input  logic             rst_n,
 
-    input  logic [3:0]       fifo_valid,
-    input  logic [3:0][63:0] fifo_head,
+    input  logic [3:0]       stage_valid,
+    input  logic [3:0][63:0] stage_head,
     input  logic             dump_valid,
     input  logic [63:0]      dump_record,
     input  logic             buffer_space,
 
-    output logic [3:0]       fifo_pop,
+    output logic [3:0]       stage_pop,
     output logic             dump_pop,
 
     output logic             write_valid,
@@ -25,8 +25,8 @@ module flu_record_arbiter (
     logic [63:0]      granted_record;
     logic [2:0]       last_granted;
 
-    assign request = {dump_valid, fifo_valid};
-    assign source_record = {dump_record, fifo_head};
+    assign request = {dump_valid, stage_valid};
+    assign source_record = {dump_record, stage_head};
 
     // round robin, lowest requester above the last grant, else the lowest overall
     always_comb begin
@@ -39,7 +39,7 @@ module flu_record_arbiter (
     assign candidates = masked_request != '0 ? masked_request : request;
     assign grant = buffer_space ? candidates & (~candidates + 5'd1) : 5'd0;
 
-    assign fifo_pop = grant[3:0];
+    assign stage_pop = grant[3:0];
     assign dump_pop = grant[4];
 
     always_comb begin

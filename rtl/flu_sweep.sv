@@ -28,14 +28,16 @@ module flu_sweep (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [7:0][31:0] dump_word,
 
-    output logic             record_valid,
-    output logic [63:0]      record,
-    input  logic             record_pop
+    output logic             stage_move,
+    output logic [43:0]      stage_record,
+    input  logic             stage_credit,
+    output logic             stage_flush
 );
 
-    // seven cycles pass from an issue decision to the pop of its record, so eight credits keep
-    // one op per cycle going while the buffer takes a record per cycle.
+    // seven cycles pass from an issue decision to the move of its record into the dump stage, so
+    // eight credits keep one op per cycle going while the buffer takes a record per cycle.
     localparam int QUEUE_DEPTH = 8;
+    localparam logic [1:0] STAGE_CREDITS = 2'd2;
 
     typedef enum logic [1:0] {
         SWEEP_IDLE,
@@ -47,6 +49,7 @@ module flu_sweep (
     sweep_state_t state_q;
     logic [11:0]  next_op_q;
     logic [3:0]   outstanding_q;
+    logic [1:0]   stage_credits_q;
     logic         issue;
     logic         running;
     logic         finished;
@@ -62,7 +65,9 @@ module flu_sweep (
 
     assign running = state_q == SWEEP_RUN || state_q == SWEEP_DRAIN;
     assign issue = state_q == SWEEP_RUN && (!tile_dump || outstanding_q != 4'(QUEUE_DEPTH));
-    assign finished = state_q == SWEEP_DRAIN && outstanding_q == 4'd0;
+    assign finished = state_q == SWEEP_DRAIN
+                      && outstanding_q == 4'd0
+                      && stage_credits_q == STAGE_CREDITS;
     assign active = state_q != SWEEP_IDLE;
 
     // control
@@ -130,14 +135,17 @@ module flu_sweep (
         end
     end
 
-    // credits: dump ops issued whose record has not left the queue
+    // credits: dump ops issued whose record has not left the queue, and free dump stage slots
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             outstanding_q <= '0;
+            stage_credits_q <= STAGE_CREDITS;
         end else if (!running || abort) begin
             outstanding_q <= '0;
+            stage_credits_q <= STAGE_CREDITS;
         end else begin
-            outstanding_q <= outstanding_q + 4'(issue && tile_dump) - 4'(record_pop);
+            outstanding_q <= outstanding_q + 4'(issue && tile_dump) - 4'(stage_move);
+            stage_credits_q <= stage_credits_q - 2'(stage_move) + 2'(stage_credit);
         end
     end
 
@@ -169,28 +177,30 @@ module flu_sweep (
             queue_valid_q <= 1'b0;
             head_op_q <= '0;
         end else begin
-            queue_valid_q <= write_pointer_q + 4'(capture) != read_pointer_q + 4'(record_pop);
+            queue_valid_q <= write_pointer_q + 4'(capture) != read_pointer_q + 4'(stage_move);
             if (capture) begin
                 write_pointer_q <= write_pointer_q + 4'd1;
             end
-            if (record_pop) begin
+            if (stage_move) begin
                 read_pointer_q <= read_pointer_q + 4'd1;
                 head_op_q <= head_op_q + 12'd1;
             end
         end
     end
 
-    // dump record: site, bank, cell, word, zero lane mask
+    // into the dump stage beside the arbiter
+    // The sweep sits among the tiles, about 1 mm from the arbiter, so its records reach the
+    // arbiter through a stage with credits, like the sites' records. A grant returns a credit
+    // and never reaches the queue's pointers in the same cycle.
     assign head_word = queue_q[read_pointer_q[2:0]];
-    // the queue's valid comes from a register, because it feeds the arbiter's grant and from
-    // there every FIFO's read side across the record band
-    assign record_valid = running && queue_valid_q;
-    assign record = {head_op_q[11:10],
-                     head_op_q[8:7],
-                     head_op_q[9],
-                     head_op_q[6:0],
-                     12'h0,
-                     head_word,
-                     8'h0};
+    assign stage_move = queue_valid_q && stage_credits_q != 2'd0;
+    assign stage_flush = !running || abort;
+
+    // site, bank, cell and word of the dump record, whose other fields are zero
+    assign stage_record = {head_op_q[11:10],
+                           head_op_q[8:7],
+                           head_op_q[9],
+                           head_op_q[6:0],
+                           head_word};
 
 endmodule

@@ -173,6 +173,8 @@ module flu_tb;
   endfunction
 
   task automatic finish_run();
+    $display("bus: %0d reads with one wait state, %0d reads with none (%0d of them after a refused write)",
+             reads_after_write, reads_plain, reads_after_refusal);
     if (model.errors != 0)
       $display("model reported %0d errors", model.errors);
     if (errors != 0 || model.errors != 0)
@@ -207,6 +209,12 @@ module flu_tb;
   logic [31:0] bus_data [$];
   bit          bus_error [$];
   realtime     bus_time [$];
+  int          bus_waits [$];
+
+  // reads by their wait states
+  int          reads_after_write = 0;
+  int          reads_after_refusal = 0;
+  int          reads_plain = 0;
 
   function automatic transfer_t nonseq(input bit write, input logic [11:0] address, input logic [31:0] data);
     transfer_t transfer;
@@ -270,22 +278,38 @@ module flu_tb;
     bus_served++;
   end
 
+  function automatic bit active(input transfer_t transfer);
+    return transfer.select && transfer.trans[1];
+  endfunction
+
   task automatic serve_bus();
     int   issued;
     int   completing;
     int   waits;
+    int   expected_waits;
     bit   ready;
     bit   response;
     bit   first_response;
+    bit   in_reset;
+    bit   taken;
+    bit   after_refusal;
+    bit   write_taken;
+    bit   write_refused;
     logic [31:0] read_data;
 
     bus_data.delete();
     bus_error.delete();
     bus_time.delete();
+    bus_waits.delete();
     issued = 0;
     completing = -1;
     waits = 0;
+    expected_waits = 0;
     first_response = 0;
+    taken = 0;
+    after_refusal = 0;
+    write_taken = 0;
+    write_refused = 0;
     while (issued < bus_queue.size() || completing >= 0) begin
       if (issued < bus_queue.size())
         drive_address(bus_queue[issued]);
@@ -301,6 +325,7 @@ module flu_tb;
       response = ahb_hresp;
       read_data = ahb_hrdata;
       @(posedge hclk);
+      in_reset = !hresetn;
       #(1ns);
 
       if (completing < 0) begin
@@ -311,7 +336,7 @@ module flu_tb;
         waits++;
         if (waits == 1)
           first_response = response;
-        if (!response)
+        if (!response && expected_waits == 0)
           fail($sformatf("wait state on the transfer to 0x%03h", bus_queue[completing].address));
         if (waits > 8)
           stop_run("ahb_hreadyout stays low");
@@ -321,11 +346,25 @@ module flu_tb;
         if (response && (waits != 1 || !first_response))
           fail($sformatf("ERROR response to 0x%03h without its first cycle (hreadyout low, hresp high)",
                          bus_queue[completing].address));
-        if (!response && waits != 0)
-          fail($sformatf("OKAY response to 0x%03h after %0d wait states", bus_queue[completing].address, waits));
+        if (!response && waits != expected_waits)
+          fail($sformatf("OKAY response to 0x%03h (write %0d) after %0d wait states, expected %0d",
+                         bus_queue[completing].address, bus_queue[completing].write, waits, expected_waits));
+        if (!response && !bus_queue[completing].write && active(bus_queue[completing])) begin
+          if (waits != 0)
+            reads_after_write++;
+          else begin
+            reads_plain++;
+            if (after_refusal)
+              reads_after_refusal++;
+          end
+        end
         bus_data.push_back(read_data);
         bus_error.push_back(response);
         bus_time.push_back($realtime);
+        bus_waits.push_back(waits);
+        // the transfer that completes next had its address phase in this one's last data-phase cycle
+        write_taken = taken && !response && bus_queue[completing].write;
+        write_refused = response && bus_queue[completing].write;
         waits = 0;
       end
 
@@ -333,9 +372,14 @@ module flu_tb;
         if (issued < bus_queue.size()) begin
           completing = issued;
           issued++;
+          taken = !in_reset && active(bus_queue[completing]);
+          expected_waits = taken && write_taken && !bus_queue[completing].write;
+          after_refusal = write_refused;
         end
         else
           completing = -1;
+        write_taken = 0;
+        write_refused = 0;
       end
     end
     drive_idle();
@@ -831,7 +875,12 @@ module flu_tb;
       fail(problem);
   endfunction
 
+  bit log_taken = 0;
+  bit taken_records [logic [63:0]];
+
   function automatic void take(input logic [63:0] record);
+    if (log_taken)
+      taken_records[record] = 1;
     drained_since_reset++;
     note_drained();
     last_take = $realtime;
@@ -1472,6 +1521,52 @@ module flu_tb;
     read_window();
   endtask
 
+  // The vector whose record a site drops first in a four-site burst from vector 0, with the round robin's
+  // next search at site 0: site s holds n - (n + 1 - s) / 4 records when the record of vector n arrives.
+  function automatic int burst_first_drop(input int site, input int depth);
+    for (int n = 3; n < 8 * depth; n++)
+      if (n - (n + 1 - site) / 4 >= depth)
+        return n;
+    return -1;
+  endfunction
+
+  // first dropped vector of each site: by the rule, by the model, and at the drain port
+  function automatic void check_first_drops(input longint first);
+    int  rule;
+    int  predicted;
+    int  seen;
+    int  vector;
+    int  next_vector;
+    for (int s = 0; s < 4; s++) begin
+      rule = burst_first_drop(s, model.RECORD_FIFO_DEPTH);
+      predicted = model.site_first_drop_edge[s] < 0 ? -1 : int'(model.site_first_drop_edge[s] - first) - 7;
+      seen = -1;
+      next_vector = 0;
+      foreach (model.offers[i]) begin
+        if (model.offers[i].site != s)
+          continue;
+        vector = int'(model.offers[i].entered - first) - 7;
+        if (vector != next_vector && next_vector <= rule)
+          fail($sformatf("site %0d: vector %0d of the burst set no new bit", s, next_vector));
+        next_vector = vector + 1;
+        if (!taken_records.exists(model.offers[i].record)) begin
+          seen = vector;
+          break;
+        end
+      end
+      if (predicted != rule || seen != rule)
+        fail($sformatf("site %0d: first record dropped from vector %0d at the drain port, %0d by the model, %0d by the rule",
+                       s, seen, predicted, rule));
+      if (model.site_first_drop_edge[s] >= 0 && !model.site_first_drop_burst[s])
+        fail($sformatf("site %0d: first drop counted as FULL", s));
+      if (model.drops_full[s] != 0 || model.drops_burst[s] == 0)
+        fail($sformatf("site %0d: %0d FULL and %0d BURST drops in the four-site burst", s, model.drops_full[s],
+                       model.drops_burst[s]));
+      $display("burst: site %0d drops first the record of vector %0d (cycle %0d), %0d BURST drops", s, seen, seen + 6,
+               model.drops_burst[s]);
+    end
+  endfunction
+
   task automatic test_burst();
     longint first;
     longint drops;
@@ -1484,18 +1579,23 @@ module flu_tb;
     run_traffic(GEN_SINGLE, 1);
     wait_quiet(10us);
 
+    if (model.last_granted != 3)
+      fail($sformatf("site %0d granted last before the burst, expected site 3", model.last_granted));
     gen_sites = 4'hF;
     gen_period = 1;
+    model.clear_drop_log();
+    model.log_offers = 1;
+    taken_records.delete();
+    log_taken = 1;
     start_traffic(GEN_BURST, 90);
     first = gen_first;
     finish_traffic();
     wait_quiet(50us);
+    model.log_offers = 0;
+    log_taken = 0;
     check_counters();
-    if (model.first_drop_edge < 0 || !model.first_drop_burst)
-      fail("the four-site burst dropped nothing as BURST");
-    else
-      $display("burst: first drop in cycle %0d after the first vector (record %016h), %0d dropped",
-               model.first_drop_edge - first, model.first_drop_record, model.drops_seen);
+    check_first_drops(first);
+    $display("burst: %0d records dropped", model.drops_seen);
 
     // three sites at one record per cycle together drop nothing
     drops = model.drops_seen;
@@ -1506,6 +1606,15 @@ module flu_tb;
     check_counters();
     if (model.drops_seen != drops)
       fail($sformatf("three sites at one record per cycle dropped %0d records", model.drops_seen - drops));
+
+    // one site alone is granted in every cycle
+    gen_site = 2;
+    gen_period = 1;
+    run_traffic(GEN_SINGLE, 100);
+    wait_quiet(50us);
+    check_counters();
+    if (model.drops_seen != drops)
+      fail($sformatf("one site at one record per cycle dropped %0d records", model.drops_seen - drops));
 
     // a second four-site burst, from wherever the round robin stopped
     gen_sites = 4'hF;
@@ -1678,8 +1787,11 @@ module flu_tb;
                      model.old_taken - old_before));
 
     // an apply whose request meets the reset
+    // The reset follows the command write with no STATUS read in between, which would add a wait state
+    // and give the pattern side time to act.
     write_settings(settings);
-    send_command(APPLY, error);
+    clear_status_flags();
+    write_register(command_register(APPLY), '0, error);
     if (error)
       fail("apply got ERROR");
     assert_pattern_reset();
@@ -2085,6 +2197,42 @@ module flu_tb;
     check_counters();
   endtask
 
+  // reads checked after a bus sequence, each with its value and wait states
+  typedef struct {
+    int          index;
+    logic [31:0] value;
+    logic [31:0] care;
+    int          waits;
+  } readback_t;
+
+  readback_t readback [$];
+
+  function automatic void queue_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] care,
+                                     input int waits);
+    bus_queue.push_back(read_of(address));
+    readback.push_back('{bus_queue.size() - 1, value, care, waits});
+  endfunction
+
+  function automatic void write_then_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] value,
+                                          input logic [31:0] care);
+    bus_queue.push_back(write_of(address, data));
+    queue_read(address, value, care, 1);
+  endfunction
+
+  function automatic void check_readback();
+    int index;
+    foreach (readback[i]) begin
+      index = readback[i].index;
+      if (bus_error[index] || ((bus_data[index] ^ readback[i].value) & readback[i].care) != 0)
+        fail($sformatf("read of 0x%03h in transfer %0d: response %0d, data 0x%08h, expected 0x%08h",
+                       bus_queue[index].address, index, bus_error[index], bus_data[index] & readback[i].care,
+                       readback[i].value & readback[i].care));
+      if (bus_waits[index] != readback[i].waits)
+        fail($sformatf("read of 0x%03h in transfer %0d took %0d wait states, expected %0d", bus_queue[index].address,
+                       index, bus_waits[index], readback[i].waits));
+    end
+  endfunction
+
   task automatic test_config();
     settings_t settings;
     settings_t during;
@@ -2114,6 +2262,26 @@ module flu_tb;
     expect_register(CELL, 32'h0005_0A11, 32'h0007_0F1F, "CELL written 18 and 11");
     write_ok(CELL, 32'h0002_0A11);
     expect_register(CELL, 32'h0002_0A11, 32'h0007_0F1F, "CELL written 17 and 10");
+
+    // reads right after writes, to the same register and to another one, every field bit as 1 and 0
+    bus_queue.delete();
+    readback.delete();
+    write_then_read(DELAY, 32'd21, 32'd21, 32'h3F);
+    queue_read(DELAY, 32'd21, 32'h3F, 0);
+    write_then_read(DELAY, 32'd10, 32'd10, 32'h3F);
+    write_then_read(DELAY, 32'd40, 32'd32, 32'h3F);
+    write_then_read(CELL, 32'h0005_0A05, 32'h0005_0A05, 32'h0007_0F1F);
+    write_then_read(CELL, 32'h0002_0511, 32'h0002_0511, 32'h0007_0F1F);
+    write_then_read(CELL, 32'h0005_0A0A, 32'h0005_0A0A, 32'h0007_0F1F);
+    for (int s = 0; s < 4; s++) begin
+      write_then_read(PIN_MASK + 12'(4 * s), 32'h0000_A5C3 ^ 32'(s), 32'h0000_A5C3 ^ 32'(s), 32'hFFFF);
+      write_then_read(PIN_MASK + 12'(4 * s), 32'h0000_5A3C ^ 32'(s), 32'h0000_5A3C ^ 32'(s), 32'hFFFF);
+    end
+    bus_queue.push_back(write_of(PIN_MASK, 32'h0000_0F0F));
+    queue_read(DELAY, 32'd32, 32'h3F, 1);
+    queue_read(PIN_MASK, 32'h0000_0F0F, 32'hFFFF, 0);
+    bus_call(1);
+    check_readback();
 
     // size and low address bits are ignored
     bus_queue.delete();
@@ -2206,20 +2374,21 @@ module flu_tb;
     // while armed, configuration writes and apply get ERROR and change nothing
     arm_capture();
     #(STATUS_SETTLE);
+    // and a read directly after each refused write takes no wait state
     bus_queue.delete();
+    readback.delete();
     bus_queue.push_back(write_of(PIN_MASK + 12'd8, 32'hFFFF));
     bus_queue.push_back(write_of(DELAY, 32'd30));
+    queue_read(DELAY, 32'd9, 32'h3F, 0);
     bus_queue.push_back(write_of(CELL, 32'h0001_0101));
+    queue_read(CELL, cell_value(during), 32'h0007_0F1F, 0);
     bus_queue.push_back(write_of(command_register(APPLY), '0));
-    bus_queue.push_back(read_of(DELAY));
-    bus_queue.push_back(read_of(PIN_MASK + 12'd8));
+    queue_read(PIN_MASK + 12'd8, {16'b0, during.pin_mask[2]}, 32'hFFFF, 0);
     bus_call(1);
-    for (int i = 0; i < 4; i++)
-      if (!bus_error[i])
-        fail($sformatf("transfer %0d while armed was not refused with ERROR", i));
-    if (bus_data[4][5:0] != 6'd9 || bus_data[5][15:0] != during.pin_mask[2])
-      fail("a refused write changed a shadow register");
-    expect_register(CELL, cell_value(during), 32'h0007_0F1F, "CELL after a refused write");
+    foreach (bus_queue[i])
+      if (bus_queue[i].write && !bus_error[i])
+        fail($sformatf("write %0d while armed was not refused with ERROR", i));
+    check_readback();
 
     // capture with the applied masks and cell size
     gen_sites = 4'hF;
