@@ -673,6 +673,144 @@ the derate on the non-common clock paths and the data delay. A miss that lies wi
 share points to a late split in the tree, which is cured by moving the split point rather than
 by adding delay cells. The sign-off derates are not relaxed, and each miss is closed in the end.
 
+Hold analysis
+~~~~~~~~~~~~~
+
+The hold analysis (``scripts/hold_analysis.tcl``, run by ``make hold-analysis``) separates real
+hold violations from the pessimism of the flat derate. It times the routed layout with
+parasitics extracted in the session, at ff and tt in both modes, one corner and mode per
+session, under the sign-off constraints as they stand. It takes every hold and removal check
+within 0.2 ns of a miss and every check behind a cell that hold repair added (the repair records
+of the clock tree, global route and ECO stages), and splits each check into the terms below. The
+terms add up to the timer's own slack within 0.1 ps, and the script stops where they do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Term
+     - Content
+   * - Data path
+     - launch clock pin to endpoint, without derate
+   * - Shared clock path
+     - clock port to the last pin that both clock paths pass, without derate. Its derate comes
+       back as the pessimism removal credit.
+   * - Launch and capture branches (L, C)
+     - the non-shared clock paths, without derate
+   * - Flat derate
+     - 5% early on the launch branch and the data path (10% on SRAM cell arcs) and 5% late on
+       the capture branch, read from the SDC
+   * - Uncertainty and library check
+     - 50 ps, and the cell's hold or removal time
+
+The slack is then taken a second time with an allowance in place of the flat derate on the two
+branches. The allowance is built from *Variations, Margins, & Statistics*. Its section Device OCV
+Correlations and Sensitivities shows uncorrelated variation skewing the non-common paths, and its
+section Interconnect Model vs Reality shows metal layers varying independently and gives the skew
+of its metal-layer test case as a three-sigma percentage. Its section Hold Derate Reduction gives
+the skew that statistical timing measures, 3 to 5% from random device variation and 0 to 3% from
+non-correlated metal layers and global variation, and its section What about Voltage? adds up to 5%
+of hold derate for skew from IR drop. All three figures are read the same way, as three-sigma skew
+between two branches in percent of the branch delay, and the top of each range is used, because an
+endpoint may only be called pessimism when it holds against the worst case the reference allows.
+
+* Device and metal variation are independent, so they add in quadrature to
+  √(5² + 3²) = 5.83%. On branches of unequal length the random skew follows their quadratic
+  mean, 0.0583 × √((L² + C²) / 2).
+* IR drop is spatially correlated and is not averaged out, so its 5% is added in full. It hurts
+  hold where it delays the capture branch, 0.05 × C.
+* The allowance is therefore 0.0583 × √((L² + C²) / 2) + 0.05 × C, against 0.05 × (L + C) for
+  the flat derate.
+
+For equal branches the allowance is 10.8% of the branch delay and the flat derate 10.0%. The
+allowance is smaller only where the capture branch is shorter than 0.69 times the launch branch.
+On this block the flat derate therefore holds little pessimism on the clock paths, and the
+allowance costs slack at most endpoints. The reference's figures come from a 65 nm process, and
+the block's own static IR drop (0.47%, estimate, sign-off run of the routed layout) lies far below
+the drop behind the 5% figure. Neither is scaled down, which keeps the allowance on the safe side.
+
+Each endpoint is a real violation when its slack is negative under both, pessimism when it is
+negative under the flat derate only, and met otherwise. Met endpoints that are negative under
+the allowance alone are counted apart. A port check counts from the mean clock arrival at a
+reference register, whose clock path stands for the outside clock. The timer takes no pessimism
+off that path and the reference gives no figure for it, so port checks keep the flat derate in
+both columns. The allowance serves this classification only. The sign-off derates, the 50 ps of
+uncertainty and every hold cell stay as they are.
+
+The script also lists each scan chain hop between clock domains in shift mode with the latency
+difference of the two trees and its hold slack, and the hold slack at every SRAM input at ff in
+the functional mode with the 100 ps margin of the typical-only view, as an estimate. It fails on
+a real violation, on an SRAM input below the margin, on a hop with negative slack, and on any
+missing file, report line or term. ``make hold-analysis-bad`` delays the capture clock of one
+tile register by four delay cells and gives the script a record with a truncated line. It
+succeeds only when the script fails on both.
+
+Results on the routed layout of commit ``72ca749`` (runs record *ECO repair of the routed
+layout*), from ``make hold-analysis``:
+
+=============  =========  ==========  ============  ====  =========  =====  =========  ===============
+Mode, corner   Analysed   Within      Behind hold   Real  Pessimism  Met    Worst,     Worst,
+                          0.2 ns      cells                                 flat (ns)  allowance (ns)
+=============  =========  ==========  ============  ====  =========  =====  =========  ===============
+func, ff       9,236      7,752       969           0     0          9,236  +0.017     +0.006
+shift, ff      9,121      7,806       1,315         0     0          9,121  +0.017     +0.006
+func, tt       1,220      251         969           0     0          1,220  +0.065     +0.048
+shift, tt      1,571      256         1,315         0     0          1,571  +0.065     +0.048
+=============  =========  ==========  ============  ====  =========  =====  =========  ===============
+
+The records list 942 cells, of which 919 are hold cells, all still in the layout. The other 23
+were added by slew and setup repair in the ECO stage and are left out. The functional run at ff
+includes the 516 SRAM inputs that are not tied to a constant. No endpoint is negative under
+either derate, and none under the allowance alone. The worst check in all four runs ends at
+``g_tile[4].u_tile.e3_addr[4]`` D. At ff it has 0.213 ns of data path and shares only the
+clk_pat port and root (0.249 ns), because the launch and capture registers hang on different
+trunk branches. Its branches of 1.095 and 1.160 ns carry 0.113 ns of flat derate, and the
+allowance there is 0.124 ns. Run with the sign-off run's own parasitics at ff
+(``HOLD_ANALYSIS_SPEF``), whose extraction sets its own via resistances, the same check gives
++0.014 ns, the sign-off figure, and +0.003 ns under the allowance.
+
+SRAM inputs at ff in the functional mode, 100 ps margin (estimate):
+
+====================================  ===============  =============  ====================
+Macro                                 Worst input      Slack (ns)     With margin (ns)
+====================================  ===============  =============  ====================
+``g_tile[0]``                         ``addr1[5]``     0.285          0.185
+``g_tile[1]``                         ``addr1[7]``     0.174          0.074
+``g_tile[2]``                         ``addr1[5]``     0.229          0.129
+``g_tile[3]``                         ``addr1[2]``     0.202          0.102
+``g_tile[4]``                         ``addr1[3]``     0.237          0.137
+``g_tile[5]``                         ``addr1[1]``     0.282          0.182
+``g_tile[6]``                         ``addr1[0]``     0.321          0.221
+``g_tile[7]``                         ``addr1[1]``     0.292          0.192
+``u_record_buffer.u_ram_high``        ``din0[12]``     0.310          0.210
+``u_record_buffer.u_ram_low``         ``addr1[2]``     0.255          0.155
+====================================  ===============  =============  ====================
+
+The 50 inputs tied to a constant (``wmask0`` and ``web0`` of each macro) have no check.
+
+Scan chain hops at ff. The latency difference is the capture tree less the launch tree, taken
+as the midpoint of early and late arrival, once as the mean over each domain's chain registers
+and once at the hop's own clock pins (the latch's ``GATE_N`` against the next register's
+``CLK``).
+
+=====  ======================================  ==========  ==========  ==========  ============
+Chain  Hop                                     Tree means  At the hop  Into the    Out of the
+                                               (ns)        (ns)        latch (ns)  latch (ns)
+=====  ======================================  ==========  ==========  ==========  ============
+0      hclk to clk_drain, ``scan_lockup_0_0``  -0.144      +0.029      +0.300      +20.213
+1      clk_drain to clk_pat,                   +0.037      +0.134      +0.147      +20.465
+       ``scan_lockup_1_0``
+=====  ======================================  ==========  ==========  ==========  ============
+
+The chain listing has no other hop between domains. The latch opens on the falling edge, so the
+check out of it has half the 40 ns period in hand. The check into it is a same-edge check within
+the launching tree. In chain 0 the latch shares the leaf of the register before it, but in chain
+1 each of the two clock paths has 0.88 ns of its own, which makes that check the smallest of the
+four.
+
+The analysis was not run at ss, where the sign-off run found 0.320 ns of hold slack. The hops
+from ``scan_in`` and into ``scan_out`` are port checks and are not listed as hops.
+
 Floorplan
 ---------
 
