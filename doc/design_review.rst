@@ -204,8 +204,8 @@ or the drop analysis with feeds at the die edge.
        leaves about 6.4 ns for it, and three ports miss output setup at ss by 0.175 ns after ECO
        sizing (0.485 ns before).
      - serious
-     - ``ahb_hrdata`` is driven from a register loaded at the end of the address phase. A read
-       whose address phase meets the data phase of an accepted write gets one wait state and
+     - ``ahb_hrdata`` is driven from a register. Every read takes one wait state, in which the
+       multiplexer runs from the registered word index, so a read directly after a write
        returns the value written.
      - every run (wait states of each read checked against the rule), ``test=config``
        (a write followed directly by a read of the same register), sign-off run (output setup)

@@ -316,22 +316,22 @@ its address phase. IDLE and BUSY transfers complete with OKAY and no effect. ``a
 ``haddr[1:0]`` are ignored: every access is to a whole 32-bit register. Reads of unlisted addresses
 return zero, and writes to them or to read-only registers are ignored, both with OKAY.
 
-Read and write transfers complete with an OKAY response. A write takes effect at the end of its
-data phase, and a command write at the end of its address phase. A read returns the registers'
-values as they are at the end of its address phase, where the read data is registered, and has no
-side effect.
+Read and write transfers complete with an OKAY response. A write completes with zero wait states
+and takes effect at the end of its data phase, and a command write at the end of its address
+phase.
 
-A read whose address phase falls in the data phase of a write gets one wait state
-(``ahb_hreadyout`` low and ``ahb_hresp`` low in its first data-phase cycle), whatever the two
-addresses are and whether or not the write is ignored. The read data is then registered at the end
-of the wait state, so a read directly after a write to the same register returns the value just
-written. A refused write does not count here, because it changes nothing: a read whose address
-phase falls in the second cycle of its ERROR response gets no wait state. Every other read, and
-every write, completes with zero wait states.
+Every read takes exactly one wait state. ``ahb_hreadyout`` and ``ahb_hresp`` are low in its first
+data-phase cycle, and the read data is given with ``ahb_hreadyout`` high in the second. The read
+data is registered at the end of the first data-phase cycle, so a read returns the registers'
+values as they are at that point and has no side effect. The data phase of a write directly
+before the read ends with the read's address phase, so the read returns the new value, whatever
+the two addresses are. A read directly before a write returns the old value. ``ahb_hrdata`` is
+zero in every cycle other than the second data-phase cycle of a read.
 
 A transfer that the slave refuses gets the two-cycle ERROR response: ``ahb_hreadyout`` low and
 ``ahb_hresp`` high in the first data-phase cycle, both high in the second. A refused write changes
-nothing. The slave refuses:
+nothing, and a read whose address phase falls in the second cycle of its ERROR response takes its
+one wait state like any other read. The slave refuses:
 
 * a write to a configuration register (PIN_MASKn, DELAY, CELL) while STATUS.ARMED is set,
 * a write to a command register while STATUS.BUSY is set,
@@ -467,10 +467,11 @@ Status delay
 
 ARMED, CONFIGURED, SWEEPING and every read-only register other than ID are copies of
 pattern-domain or drain-domain values, refreshed continuously by a handshake. A read returns a
-value that the source held at most 400 ns before the read data is registered, and every bit of one
-register comes from the same instant. After an hclk reset they read zero until the first refresh.
-While the pattern or drain domain is held in reset, its copies cannot refresh and keep the values
-from before the reset. They show the reset values within 400 ns after that domain leaves reset.
+value that the source held at most 400 ns before the end of the read's first data-phase cycle,
+where the read data is registered, and every bit of one register comes from the same instant.
+After an hclk reset they read zero until the first refresh. While the pattern or drain domain is
+held in reset, its copies cannot refresh and keep the values from before the reset. They show the
+reset values within 400 ns after that domain leaves reset.
 
 Commands
 --------

@@ -427,19 +427,21 @@ Commands and configuration
 --------------------------
 
 The AHB side of ``u_regs`` runs on hclk and the pattern side on clk_pat. Read data leaves from
-the register ``read_data_q``, which drives ``ahb_hrdata`` with no logic after it. The read
-multiplexer is selected by the address phase and loaded at its end. A write takes effect at the end
-of its data phase, so a read whose address phase meets the data phase of an accepted write
-(``data_write_q``) gets one wait state. ``read_wait_q`` then holds ``ahb_hreadyout`` low, and the
-multiplexer is loaded at the end of the wait from the held word index (``data_index_q``), so the
-read returns the value just written. A refused write sets no ``data_write_q`` and adds no wait
-state. No read changes any state.
+the register ``read_data_q``, which drives ``ahb_hrdata`` with no logic after it. Every read takes
+one wait state. The word index is registered at the end of the address phase (``data_index_q``),
+``read_wait_q`` holds ``ahb_hreadyout`` low in the first data-phase cycle, and the read multiplexer
+runs in that cycle and loads ``read_data_q`` at its end. A write takes effect at the end of its data
+phase, which comes before that point, so a read directly after a write returns the new value. No
+read changes any state.
 
-In the first routed layout the multiplexer ran in the data phase from ``data_index_q``. With about
-4 ns of launch latency the 9.0 ns output budget left it about 6.4 ns, and three ``ahb_hrdata``
-ports missed by 0.175 ns after ECO sizing (sign-off run of the routed layout). The multiplexer now
-sits between the AHB inputs and a register, inside the 10.4 ns input budget (section Port
-budgets), and the outputs carry only the register's clock-to-output delay and the wire to the pin.
+In the first routed layout the multiplexer ran in the data phase from ``data_index_q`` and drove
+the port through logic. With about 4 ns of launch latency the 9.0 ns output budget left it about
+6.4 ns, and three ``ahb_hrdata`` ports missed by 0.175 ns after ECO sizing (sign-off run of the
+routed layout). Running it in the address phase instead, from ``ahb_haddr`` with its 9.0 ns input
+budget, missed setup into ``read_data_q`` by 1.337 ns at placement, because the readable
+registers lie across the die and wire buffers alone take about 6 ns of the path (placement of
+2026-12-21, ``reports/place_paths.txt``). The wait state gives the multiplexer a whole hclk cycle
+between two registers.
 
 There is one command channel, a four-phase request and acknowledge that carries the command code. A
 command write while any command is busy gets an AHB ERROR response and is not taken, so commands act

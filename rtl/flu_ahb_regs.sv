@@ -221,8 +221,7 @@ module flu_ahb_regs (
 
     assign accept_command = transfer && ahb_hwrite && command_access && !refuse;
 
-    // A write takes effect at the end of its data phase, so a read whose address phase overlaps
-    // that data phase gets one wait state and samples the registers at the end of it.
+    // Every read gets one wait state, in which the read mux runs from the registered index.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             data_write_q <= 1'b0;
@@ -234,7 +233,7 @@ module flu_ahb_regs (
             data_write_q <= transfer && ahb_hwrite && !refuse;
             error_first_q <= refuse;
             error_second_q <= error_first_q;
-            read_wait_q <= read_transfer && data_write_q;
+            read_wait_q <= read_transfer;
             if (transfer) begin
                 data_index_q <= address_index;
             end
@@ -477,10 +476,11 @@ module flu_ahb_regs (
 
     // hclk: read data
 
-    // The mux runs in the address phase and the port is driven straight from the read-data
-    // register, because the output budget leaves too little of the data phase for the mux.
-    assign read_index = read_wait_q ? data_index_q : address_index;
-    assign read_load = (read_transfer && !data_write_q) || read_wait_q;
+    // The port is driven straight from the read-data register, which loads at the end of the
+    // wait state. Neither the output budget after the data phase's clock edge nor the input
+    // budget before the address phase's leaves room for a mux over registers across the die.
+    assign read_index = data_index_q;
+    assign read_load = read_wait_q;
 
     assign pattern_view = pattern_copy_valid_q ? pattern_copy_q : '0;
     assign drain_view = drain_copy_valid_q ? drain_copy_q : '0;

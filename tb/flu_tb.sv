@@ -173,8 +173,10 @@ module flu_tb;
   endfunction
 
   task automatic finish_run();
-    $display("bus: %0d reads with one wait state, %0d reads with none (%0d of them after a refused write)",
-             reads_after_write, reads_plain, reads_after_refusal);
+    $display("bus: reads %0d with one wait state, %0d other (%0d after a write, %0d after ERROR), writes %0d, refused %0d",
+             reads_one_wait, reads_other_waits, reads_after_write, reads_after_refusal, writes_done, writes_refused);
+    if (busy_longest > 0)
+      $display("commands: longest busy time seen %0.0f ns", busy_longest / 1ns);
     if (model.errors != 0)
       $display("model reported %0d errors", model.errors);
     if (errors != 0 || model.errors != 0)
@@ -211,10 +213,13 @@ module flu_tb;
   realtime     bus_time [$];
   int          bus_waits [$];
 
-  // reads by their wait states
+  // transfers by their responses
+  int          reads_one_wait = 0;
+  int          reads_other_waits = 0;
   int          reads_after_write = 0;
   int          reads_after_refusal = 0;
-  int          reads_plain = 0;
+  int          writes_done = 0;
+  int          writes_refused = 0;
 
   function automatic transfer_t nonseq(input bit write, input logic [11:0] address, input logic [31:0] data);
     transfer_t transfer;
@@ -292,6 +297,7 @@ module flu_tb;
     bit   first_response;
     bit   in_reset;
     bit   taken;
+    bit   after_write;
     bit   after_refusal;
     bit   write_taken;
     bit   write_refused;
@@ -307,6 +313,7 @@ module flu_tb;
     expected_waits = 0;
     first_response = 0;
     taken = 0;
+    after_write = 0;
     after_refusal = 0;
     write_taken = 0;
     write_refused = 0;
@@ -349,14 +356,24 @@ module flu_tb;
         if (!response && waits != expected_waits)
           fail($sformatf("OKAY response to 0x%03h (write %0d) after %0d wait states, expected %0d",
                          bus_queue[completing].address, bus_queue[completing].write, waits, expected_waits));
-        if (!response && !bus_queue[completing].write && active(bus_queue[completing])) begin
-          if (waits != 0)
+        if (!response && waits != 0 && first_response)
+          fail($sformatf("OKAY response to 0x%03h after a wait state with ahb_hresp high",
+                         bus_queue[completing].address));
+        if (taken && !bus_queue[completing].write) begin
+          if (waits == 1)
+            reads_one_wait++;
+          else
+            reads_other_waits++;
+          if (after_write)
             reads_after_write++;
-          else begin
-            reads_plain++;
-            if (after_refusal)
-              reads_after_refusal++;
-          end
+          if (after_refusal)
+            reads_after_refusal++;
+        end
+        if (taken && bus_queue[completing].write) begin
+          if (response)
+            writes_refused++;
+          else
+            writes_done++;
         end
         bus_data.push_back(read_data);
         bus_error.push_back(response);
@@ -373,7 +390,8 @@ module flu_tb;
           completing = issued;
           issued++;
           taken = !in_reset && active(bus_queue[completing]);
-          expected_waits = taken && write_taken && !bus_queue[completing].write;
+          expected_waits = taken && !bus_queue[completing].write;
+          after_write = write_taken;
           after_refusal = write_refused;
         end
         else
@@ -508,6 +526,7 @@ module flu_tb;
 
   // time at which the last STATUS read that showed BUSY returned
   realtime busy_seen = 0;
+  realtime busy_longest = 0;
 
   task automatic wait_not_busy_body(input realtime limit, output logic [31:0] status);
     realtime started;
@@ -844,7 +863,7 @@ module flu_tb;
     drained_values.push_back(drained_since_reset);
   endfunction
 
-  // The data phase of a read starts one hclk cycle before the read returns, so a value held up to
+  // The read data is registered one hclk cycle before the read returns, so a value held up to
   // STATUS_DELAY before that is accepted.
   function automatic bit drained_recent(input logic [31:0] value, input realtime at);
     realtime oldest;
@@ -922,6 +941,18 @@ module flu_tb;
   always @(posedge hclk)
     if (monitor_bus && !hresetn && !ahb_hreadyout)
       fail("ahb_hreadyout low while hresetn is asserted");
+
+  // read data only in the last data-phase cycle of a read
+  bit read_data_phase = 0;
+
+  always @(negedge hclk) begin
+    if (monitor_bus && ahb_hrdata != 0 && !(read_data_phase && ahb_hreadyout))
+      fail($sformatf("ahb_hrdata 0x%08h outside the last data-phase cycle of a read", ahb_hrdata));
+    if (!hresetn)
+      read_data_phase = 0;
+    else if (ahb_hreadyout)
+      read_data_phase = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+  end
 
   // resets and start-up
   task automatic assert_pattern_reset();
@@ -1082,10 +1113,13 @@ module flu_tb;
     end
     busy_seen = written;
     wait_not_busy(is_sweep(code) ? SWEEP_LIMIT : COMMAND_LIMIT, status);
-    // The command write returns two cycles after its address phase and a STATUS read one cycle after
-    // its own, so the last busy sample lies 20 ns closer to the write than the return times say.
-    if (!is_sweep(code) && busy_seen - written + 20ns > COMMAND_TIME)
-      fail($sformatf("command %0d still busy %0.0f ns after its write", code, (busy_seen - written + 20ns) / 1ns));
+    // The sequence returns three cycles after the command's address phase, with the STATUS read that
+    // follows it, and every STATUS read registers its data one cycle before it returns. The last busy
+    // sample therefore lies 40 ns closer to the write than the return times say.
+    if (!is_sweep(code) && busy_seen - written + 40ns > busy_longest)
+      busy_longest = busy_seen - written + 40ns;
+    if (!is_sweep(code) && busy_seen - written + 40ns > COMMAND_TIME)
+      fail($sformatf("command %0d still busy %0.0f ns after its write", code, (busy_seen - written + 40ns) / 1ns));
     if (!is_sweep(code))
       refused = model_command(code);
     if (status[REFUSED_BIT] != refused)
@@ -1787,8 +1821,8 @@ module flu_tb;
                      model.old_taken - old_before));
 
     // an apply whose request meets the reset
-    // The reset follows the command write with no STATUS read in between, which would add a wait state
-    // and give the pattern side time to act.
+    // The reset follows the command write with no STATUS read in between, which would give the
+    // pattern side two more hclk cycles to act.
     write_settings(settings);
     clear_status_flags();
     write_register(command_register(APPLY), '0, error);
@@ -2197,26 +2231,24 @@ module flu_tb;
     check_counters();
   endtask
 
-  // reads checked after a bus sequence, each with its value and wait states
+  // reads checked after a bus sequence, each with its value and its one wait state
   typedef struct {
     int          index;
     logic [31:0] value;
     logic [31:0] care;
-    int          waits;
   } readback_t;
 
   readback_t readback [$];
 
-  function automatic void queue_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] care,
-                                     input int waits);
+  function automatic void queue_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] care);
     bus_queue.push_back(read_of(address));
-    readback.push_back('{bus_queue.size() - 1, value, care, waits});
+    readback.push_back('{bus_queue.size() - 1, value, care});
   endfunction
 
   function automatic void write_then_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] value,
                                           input logic [31:0] care);
     bus_queue.push_back(write_of(address, data));
-    queue_read(address, value, care, 1);
+    queue_read(address, value, care);
   endfunction
 
   function automatic void check_readback();
@@ -2227,9 +2259,9 @@ module flu_tb;
         fail($sformatf("read of 0x%03h in transfer %0d: response %0d, data 0x%08h, expected 0x%08h",
                        bus_queue[index].address, index, bus_error[index], bus_data[index] & readback[i].care,
                        readback[i].value & readback[i].care));
-      if (bus_waits[index] != readback[i].waits)
-        fail($sformatf("read of 0x%03h in transfer %0d took %0d wait states, expected %0d", bus_queue[index].address,
-                       index, bus_waits[index], readback[i].waits));
+      if (bus_waits[index] != 1)
+        fail($sformatf("read of 0x%03h in transfer %0d took %0d wait states, expected 1", bus_queue[index].address,
+                       index, bus_waits[index]));
     end
   endfunction
 
@@ -2263,11 +2295,12 @@ module flu_tb;
     write_ok(CELL, 32'h0002_0A11);
     expect_register(CELL, 32'h0002_0A11, 32'h0007_0F1F, "CELL written 17 and 10");
 
-    // reads right after writes, to the same register and to another one, every field bit as 1 and 0
+    // reads right after writes, to the same register and to another one, every field bit as 1 and 0,
+    // and a write right after a read, which the read must not see
     bus_queue.delete();
     readback.delete();
     write_then_read(DELAY, 32'd21, 32'd21, 32'h3F);
-    queue_read(DELAY, 32'd21, 32'h3F, 0);
+    queue_read(DELAY, 32'd21, 32'h3F);
     write_then_read(DELAY, 32'd10, 32'd10, 32'h3F);
     write_then_read(DELAY, 32'd40, 32'd32, 32'h3F);
     write_then_read(CELL, 32'h0005_0A05, 32'h0005_0A05, 32'h0007_0F1F);
@@ -2278,8 +2311,8 @@ module flu_tb;
       write_then_read(PIN_MASK + 12'(4 * s), 32'h0000_5A3C ^ 32'(s), 32'h0000_5A3C ^ 32'(s), 32'hFFFF);
     end
     bus_queue.push_back(write_of(PIN_MASK, 32'h0000_0F0F));
-    queue_read(DELAY, 32'd32, 32'h3F, 1);
-    queue_read(PIN_MASK, 32'h0000_0F0F, 32'hFFFF, 0);
+    queue_read(DELAY, 32'd32, 32'h3F);
+    queue_read(PIN_MASK, 32'h0000_0F0F, 32'hFFFF);
     bus_call(1);
     check_readback();
 
@@ -2374,16 +2407,16 @@ module flu_tb;
     // while armed, configuration writes and apply get ERROR and change nothing
     arm_capture();
     #(STATUS_SETTLE);
-    // and a read directly after each refused write takes no wait state
+    // and a read directly after each refused write takes its one wait state like any other
     bus_queue.delete();
     readback.delete();
     bus_queue.push_back(write_of(PIN_MASK + 12'd8, 32'hFFFF));
     bus_queue.push_back(write_of(DELAY, 32'd30));
-    queue_read(DELAY, 32'd9, 32'h3F, 0);
+    queue_read(DELAY, 32'd9, 32'h3F);
     bus_queue.push_back(write_of(CELL, 32'h0001_0101));
-    queue_read(CELL, cell_value(during), 32'h0007_0F1F, 0);
+    queue_read(CELL, cell_value(during), 32'h0007_0F1F);
     bus_queue.push_back(write_of(command_register(APPLY), '0));
-    queue_read(PIN_MASK + 12'd8, {16'b0, during.pin_mask[2]}, 32'hFFFF, 0);
+    queue_read(PIN_MASK + 12'd8, {16'b0, during.pin_mask[2]}, 32'hFFFF);
     bus_call(1);
     foreach (bus_queue[i])
       if (bus_queue[i].write && !bus_error[i])
