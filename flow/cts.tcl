@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
+set inverter_master [$db findMaster $::env(CTS_INVERTER)]
+set gate_group_inverter [$db findMaster $::env(CTS_GATE_GROUP_INVERTER)]
+set gate_master [$db findMaster $::env(CTS_CLOCK_GATE)]
 set delay_master [$db findMaster $::env(CTS_DELAY_BUFFER)]
 
 proc add_buffer {name master x y} {
@@ -20,6 +23,33 @@ proc add_buffer {name master x y} {
     $inst setLocation [expr {round($x) - $width / 2}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     return $inst
+}
+
+proc output_of {inst} {
+    set output [$inst findITerm X]
+    return [expr {$output ne "NULL" ? $output : [$inst findITerm Y]}]
+}
+
+# an inverter in place of a buffer, same name and centre
+proc to_inverter {inst {master ""}} {
+    if {$master eq ""} {
+        set master $::inverter_master
+    }
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+    odb::dbInst_destroy $inst
+    set inverter [add_buffer $name $master $x $y]
+    if {$input ne "NULL"} {
+        [$inverter findITerm A] connect $input
+    }
+    if {$output ne "NULL"} {
+        [$inverter findITerm Y] connect $output
+    }
+    return $inverter
 }
 
 proc add_net {name} {
@@ -197,6 +227,14 @@ proc grow {net sinks} {
 # from it. A tile macro has its two leaves behind one parent buffer, so that hold at its inputs
 # sees a single buffer of non-common clock path. Each branch and leaf net is then grown into
 # clusters.
+#
+# On a trunk clock the root and the first cell below each tap are inverters. The root drives
+# the whole trunk (about 0.6 pF), and an inverter drives it with a sharper edge than a buffer
+# of its size, which every tap then passes on. A clock gate group takes a smaller inverter for
+# its light load. clk_drain enters at the east edge but clocks registers up to the south band,
+# so it gets a trunk as well; with one root buffer for its whole tree it drove about 1 pF with
+# a 1.7 ns edge on the first routed layout. hclk stays local to the south band and keeps
+# buffers.
 set cluster_master [$db findMaster $::env(CTS_CLUSTER_BUFFER)]
 set cluster_count 0
 set groups {}
@@ -208,13 +246,14 @@ foreach clock $::env(CTS_CLOCKS) {
     set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 20 * $dbu), [$core yMax] - 20 * $dbu)}]
     set sinks [$port_net getITerms]
 
-    set root [add_buffer ${clock}_root $trunk_master $root_x $root_y]
+    set trunk_clock [expr {$clock in $::env(CTS_TRUNK_CLOCKS)}]
+    set root [add_buffer ${clock}_root [expr {$trunk_clock ? $inverter_master : $trunk_master}] $root_x $root_y]
     foreach iterm $sinks {
         $iterm disconnect
     }
     [$root findITerm A] connect $port_net
     set root_net [add_net ${clock}_root]
-    [$root findITerm X] connect $root_net
+    [output_of $root] connect $root_net
 
     # macro leaves
     set claimed {}
@@ -308,9 +347,11 @@ foreach clock $::env(CTS_CLOCKS) {
             continue
         }
         # Each gated net gets a buffer beside its clock gate, since the gate cell is too weak
-        # to drive the gated clusters itself.
+        # to drive the gated clusters itself. The gate is sized up, and where the gated net has
+        # clusters, its root and their top level become an inverter pair.
         foreach member $members {
             set gate [$member getInst]
+            $gate swapMaster $gate_master
             set gated_net [[$gate findITerm GCLK] getNet]
             set gated_sinks [lsearch -all -inline -not [$gated_net getITerms] [$gate findITerm GCLK]]
             foreach sink $gated_sinks {
@@ -323,6 +364,24 @@ foreach clock $::env(CTS_CLOCKS) {
             set net [add_net $name]
             [$gated_root findITerm X] connect $net
             grow $net $gated_sinks
+            set clusters {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend clusters [$iterm getInst]
+                }
+            }
+            set pair 1
+            foreach inst $clusters {
+                if {[$inst getMaster] ni [list $cluster_master $trunk_master]} {
+                    set pair 0
+                }
+            }
+            if {$pair} {
+                to_inverter $gated_root
+                foreach inst $clusters {
+                    to_inverter $inst
+                }
+            }
         }
     }
 
@@ -330,11 +389,13 @@ foreach clock $::env(CTS_CLOCKS) {
     set loads [dict keys [dict get $feed_loads $clock]]
     foreach load $loads {
         set tap $root_net
-        if {$clock in $::env(CTS_TRUNK_CLOCKS)} {
+        if {$trunk_clock} {
+            set gate_group [expr {[dict exists $groups [$load getName]] && [lindex [dict get $groups [$load getName]] 1] eq "gate"}]
+            set load [to_inverter $load [expr {$gate_group ? $gate_group_inverter : $inverter_master}]]
             lassign [[$load findITerm A] getAvgXY] found x y
             set level [nearest_level $y]
             set tap_name ${clock}_trunk${level}_[lindex {west middle east} [segment_of $x]]
-            if {[dict exists $groups [$load getName]] && [lindex [dict get $groups [$load getName]] 1] eq "gate"} {
+            if {$gate_group} {
                 append tap_name _gate
             }
             set tap [$block findNet $tap_name]
@@ -348,12 +409,32 @@ foreach clock $::env(CTS_CLOCKS) {
         [$load findITerm A] connect $tap
     }
 }
+
+# clock polarity
+# Every register, macro and clock gate must see an even number of inverters from its port.
+foreach pin [sta::all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set inverters 0
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[$inst findITerm Y] ne "NULL"} {
+            incr inverters
+        }
+        set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+        set net [$input getNet]
+    }
+    if {$inverters % 2} {
+        error "[get_full_name $pin] sees $inverters clock inverters"
+    }
+}
 detailed_placement
 
 # latency balance
 # Each branch and leaf is delayed by buffers ahead of its own buffer until its mean sink
 # latency at ss is within a step of the latest one. The new buffers are placed
 # legally before each measure, since a chain stacked on one spot reads faster than it is.
+# The first buffer ahead of an inverter adds up to 0.4 ns, so a buffer that leaves its branch
+# further from the target than before is taken out again, and that branch is left as it was.
 proc group_of {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -411,10 +492,12 @@ dict for {group mean} $means {
 # test clock, and there the crossings between them are timed for hold like any other path.
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set inserted 0
+set removed 0
+set settled {}
 for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
-    set changed 0
+    set added {}
     dict for {group mean} $means {
-        if {$target - $mean < $::env(CTS_BALANCE_STEP)} {
+        if {[dict exists $settled $group] || $target - $mean < $::env(CTS_BALANCE_STEP)} {
             continue
         }
         set input [[$block findInst $group] findITerm A]
@@ -427,12 +510,32 @@ for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
         $input connect $net
         [$delay findITerm X] connect $net
         incr inserted
-        set changed 1
+        dict set added $group [list $delay $mean]
     }
     detailed_placement
     set means [group_means]
-    puts [format "balance pass %d: %d delay buffers in all" $pass $inserted]
-    if {!$changed} {
+
+    set taken_out 0
+    dict for {group entry} $added {
+        lassign $entry delay before
+        if {abs([dict get $means $group] - $target) > $target - $before} {
+            set input [[$block findInst $group] findITerm A]
+            set source [[$delay findITerm A] getNet]
+            set net [$input getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+            $input connect $source
+            dict set settled $group 1
+            incr taken_out
+        }
+    }
+    if {$taken_out} {
+        incr removed $taken_out
+        set means [group_means]
+    }
+    puts [format "balance pass %d: %d delay buffers in all, %d taken out" $pass \
+        [expr {$inserted - $removed}] $taken_out]
+    if {![dict size $added]} {
         break
     }
 }
@@ -440,9 +543,69 @@ dict for {group mean} $means {
     puts $report [format "%-24s %5d sinks  mean latency after %.3f ns" $group \
         [llength [dict get $group_sinks $group]] $mean]
 }
-puts $report "delay buffers: $inserted"
-close $report
 detailed_placement
+
+# latency trim
+# A delay buffer moves its branch by 0.25 to 0.4 ns, which is coarse against the skew target.
+# The last delay buffer of each branch then steps through the trim cells, which are ordered
+# from the fastest to the slowest: a branch late by more than the tolerance takes the next
+# faster cell, an early one the next slower, and a step that leaves it further from the target
+# is taken back. Every branch steps at once, since the cells load the shared taps only lightly.
+set trim_cells $::env(CTS_TRIM_CELLS)
+set trim_delays {}
+dict for {group mean} $means {
+    set driver [[[[$block findInst $group] findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ${group}_delay* [[$driver getInst] getName]]} {
+        set delay [$driver getInst]
+        set index [lsearch $trim_cells [[$delay getMaster] getName]]
+        if {$index >= 0} {
+            dict set trim_delays $group [list $delay $index]
+        }
+    }
+}
+for {set round 0} {$round < $::env(CTS_TRIM_ROUNDS)} {incr round} {
+    set stepped {}
+    dict for {group entry} $trim_delays {
+        lassign $entry delay index
+        set error [expr {[dict get $means $group] - $target}]
+        if {abs($error) <= $::env(CTS_TRIM_TOLERANCE)} {
+            continue
+        }
+        set next [expr {$error > 0 ? $index - 1 : $index + 1}]
+        if {$next < 0 || $next >= [llength $trim_cells]} {
+            continue
+        }
+        $delay swapMaster [$db findMaster [lindex $trim_cells $next]]
+        dict set stepped $group [list $delay $index $next]
+    }
+    if {![dict size $stepped]} {
+        break
+    }
+    set trial [group_means]
+    set kept 0
+    dict for {group entry} $stepped {
+        lassign $entry delay index next
+        if {abs([dict get $trial $group] - $target) < abs([dict get $means $group] - $target)} {
+            dict set trim_delays $group [list $delay $next]
+            incr kept
+        } else {
+            $delay swapMaster [$db findMaster [lindex $trim_cells $index]]
+        }
+    }
+    set means [group_means]
+    puts [format "trim round %d: %d of %d steps kept" $round $kept [dict size $stepped]]
+}
+dict for {group entry} $trim_delays {
+    puts $report [format "%-24s trimmed to %s" $group [[[lindex $entry 0] getMaster] getName]]
+}
+detailed_placement
+set means [group_means]
+dict for {group mean} $means {
+    puts $report [format "%-24s %5d sinks  mean latency after trim %.3f ns" $group \
+        [llength [dict get $group_sinks $group]] $mean]
+}
+puts $report "delay buffers: [expr {$inserted - $removed}]"
+close $report
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

@@ -48,28 +48,27 @@ set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
 set distance $::env(TAP_DISTANCE)
 set tap_share [expr {$tap_width / (2.0 * $distance)}]
 
-# outline at the target utilization, taps and macros included
+# outline
+# The die and core corners were fixed at RTL freeze from the cell area then measured, and stay
+# constant, so that a later netlist cannot move the outline. The estimate below only shows what
+# the netlist now asks of the 46% utilization target.
+set core_llx 10.12
+set core_lly 10.88
+set core_urx 2910.88
+set core_ury 2428.96
+set die_urx 2921.0
+set die_ury 2439.84
 set halo $::env(MACRO_HALO)
 set blocked 0.0
 foreach inst $macros {
     set master [$inst getMaster]
     set blocked [expr {$blocked + ([$master getWidth] / double($dbu) + 2 * $halo) * ([$master getHeight] / double($dbu) + 2 * $halo)}]
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area - $tap_share * $blocked) / ($utilization - $tap_share)}]
-set aspect $::env(CORE_ASPECT)
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_width ceil]
-set core_height [snap [expr {$core_area / $core_width}] $row_height ceil]
-set margin_x [snap $::env(CORE_MARGIN) $site_width ceil]
-set margin_y [snap $::env(CORE_MARGIN) $row_height ceil]
-set core_llx $margin_x
-set core_lly $margin_y
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-set die_urx [expr {$core_urx + $margin_x}]
-set die_ury [expr {$core_ury + $margin_y}]
-puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set estimate [expr {($cell_area + $macro_area + $tap_share * ($core_width * $core_height - $blocked)) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, estimated utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $estimate}]]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_urx $die_ury] \

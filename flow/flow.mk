@@ -35,9 +35,6 @@ export SYNTH_DELAY_PS ?= 12500
 export PYTHON := $(or $(PYTHON_EXE),python3)
 
 # floorplan
-export CORE_UTILIZATION ?= 46
-export CORE_ASPECT ?= 1.2
-export CORE_MARGIN ?= 10
 export TILE_ARRAY_X ?= 420
 export TILE_ARRAY_Y ?= 250
 export MACRO_CHANNEL ?= 120
@@ -53,7 +50,13 @@ export SCAN_CHAINS ?= 16
 export PLACE_DENSITY ?= 0.40
 export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 0
-export SETUP_MARGIN ?= 0.0
+# record path seeds: width, height and gap to the record macros in um
+export RECORD_FENCE ?= 320 200 30
+export SETUP_MARGIN ?= 0.2
+export SRAM_BUFFER_DISTANCE ?= 100
+export SRAM_BUFFER_CELL ?= sky130_fd_sc_hd__buf_4
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
 
 # routing
 export MIN_ROUTING_LAYER ?= met1
@@ -87,11 +90,12 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 KIT_KEY := $(call stage_key,$(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib),$(LIB_EDIT) $(LEF_EDIT) $(LEF_VERSION))
 SYNTH_KEY := $(call stage_key,flow/synth.tcl flow/unit_report.py $(RTL_FILES),$(KIT_KEY) $(YOSYS_VERSION) $(RECORD_FIFO_DEPTH) $(SYNTH_DELAY_PS) $(RTL_FILES))
-FLOORPLAN_KEY := $(call stage_key,flow/floorplan.tcl,$(SYNTH_KEY) $(OPENROAD_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(TILE_ARRAY_X) $(TILE_ARRAY_Y) $(MACRO_CHANNEL) $(RECORD_STRIP) $(MACRO_HALO) $(MOUTH_DEPTH) $(TAP_DISTANCE))
+FLOORPLAN_KEY := $(call stage_key,flow/floorplan.tcl,$(SYNTH_KEY) $(OPENROAD_VERSION) $(TILE_ARRAY_X) $(TILE_ARRAY_Y) $(MACRO_CHANNEL) $(RECORD_STRIP) $(MACRO_HALO) $(MOUTH_DEPTH) $(TAP_DISTANCE))
 SCAN_KEY := $(call stage_key,flow/scan.tcl flow/corners.tcl,$(FLOORPLAN_KEY) $(SCAN_CHAINS))
-GPL_KEY := $(call stage_key,flow/global_place.tcl flow/corners.tcl $(FUNC_SDC),$(SCAN_KEY) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
+GPL_KEY := $(call stage_key,flow/global_place.tcl flow/corners.tcl $(FUNC_SDC),$(SCAN_KEY) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(RECORD_FENCE))
 STITCH_KEY := $(call stage_key,flow/scan_stitch.tcl,$(GPL_KEY))
-PLACE_KEY := $(call stage_key,flow/place.tcl flow/corners.tcl $(FUNC_SDC),$(STITCH_KEY) $(SETUP_MARGIN))
+PLACE_KEY := $(call stage_key,flow/place.tcl flow/sram_buffers.tcl flow/corners.tcl $(FUNC_SDC),$(STITCH_KEY) $(SETUP_MARGIN) \
+    $(SRAM_BUFFER_DISTANCE) $(SRAM_BUFFER_CELL) $(SLEW_MARGIN) $(CAP_MARGIN))
 
 .PHONY: FORCE synth floorplan scan global-place stitch place ci-flow flow-early check-constraints check-constraints-bad \
     check-floorplan check-floorplan-bad flow-image

@@ -25,7 +25,7 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
 # repair on global-route parasitics
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -53,13 +53,25 @@ global_route -end_incremental -allow_congestion \
 
 # antennas, against the SRAM pins' gate area too
 # Congestion is allowed here as in the global route; without it each round of diodes ran the
-# router's iterations again over the nets that it touched.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+# router's iterations again over the nets that it touched. The diodes load their nets, so slew
+# is repaired once more after them, and the nets of any new buffer get their own diodes.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repair_antennas.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
+check_antennas -report_file $build/reports/global_route_antennas.txt
 check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
 report_worst_slack -max > $build/reports/global_route_timing.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/global_route_electrical.txt
 report_worst_slack -min >> $build/reports/global_route_timing.txt
 report_tns >> $build/reports/global_route_timing.txt
 write_db $build/7_global_route.odb

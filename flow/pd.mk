@@ -1,8 +1,11 @@
 # clock tree
 export CTS_CLOCKS ?= clk_pat clk_drain hclk
-export CTS_TRUNK_CLOCKS ?= clk_pat
+export CTS_TRUNK_CLOCKS ?= clk_pat clk_drain
 export CTS_TRUNK_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+export CTS_INVERTER ?= sky130_fd_sc_hd__clkinv_16
+export CTS_GATE_GROUP_INVERTER ?= sky130_fd_sc_hd__clkinv_8
+export CTS_CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_4
 export CTS_DELAY_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
 export CTS_CLUSTER_SIZE ?= 24
 export CTS_CLUSTER_DIAMETER ?= 80
@@ -10,6 +13,11 @@ export CTS_FANOUT ?= 8
 export CTS_GATE_GROUP ?= 12
 export CTS_BALANCE_PASSES ?= 16
 export CTS_BALANCE_STEP ?= 0.15
+export CTS_TRIM_CELLS ?= sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+export CTS_TRIM_ROUNDS ?= 6
+export CTS_TRIM_TOLERANCE ?= 0.04
 export MAX_UTILIZATION ?= 70
 export HOLD_MARGIN ?= 0.05
 export SRAM_HOLD_MARGIN ?= 0.1
@@ -18,6 +26,8 @@ export HOLD_BUFFER_PERCENT ?= 20
 # routing
 export GRT_ADJUSTMENTS ?= met1 0.2 met2 0.1 met3 0.1 met4 0 met5 0
 export GRT_ITERATIONS ?= 30
+export GRT_ANTENNA_ITERATIONS ?= 5
+export GRT_ANTENNA_MARGIN ?= 30
 export DRT_END_ITERATION ?= 32
 
 # ECO on the routed database: 1 repairs slew, setup and hold on extracted parasitics, 0 only
@@ -36,23 +46,25 @@ export SC_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 export SRAM_GDS := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export ROUTED_IMAGE ?= runs/flu_routed.png
 VIEWS := $(FLU_BUILD)/views
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 CTS_KEY := $(call stage_key,flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC), \
-    $(PLACE_KEY) $(CTS_CLOCKS) $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_BUFFER) $(CTS_CLUSTER_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) \
+    $(PLACE_KEY) $(CTS_CLOCKS) $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_BUFFER) $(CTS_CLUSTER_BUFFER) $(CTS_INVERTER) $(CTS_GATE_GROUP_INVERTER) $(CTS_CLOCK_GATE) \
+    $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) \
     $(CTS_CLUSTER_DIAMETER) $(CTS_FANOUT) $(CTS_GATE_GROUP) $(CTS_BALANCE_PASSES) $(CTS_BALANCE_STEP) \
+    $(CTS_TRIM_CELLS) $(CTS_TRIM_ROUNDS) $(CTS_TRIM_TOLERANCE) \
     $(MAX_UTILIZATION) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC),$(CTS_KEY) \
-    $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+    $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(GRT_ANTENNA_ITERATIONS) $(GRT_ANTENNA_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 ROUTE_KEY := $(call stage_key,flow/route.tcl flow/route_layers.tcl,$(GRT_KEY) $(DRT_END_ITERATION))
 ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR) \
     $(ECO_SKEW_CLOCKS) $(ECO_SKEW_EARLY))
 ANTENNA_KEY := $(call stage_key,flow/antenna.tcl flow/antenna_route.sh flow/route_layers.tcl,$(ECO_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt,$(ANTENNA_KEY) $(FILL_CELLS) \
     $(KLAYOUT_VERSION))
-VIEWS_KEY := $(call stage_key,flow/views.tcl flow/abstract.tcl constraints/flu_func.sdc constraints/flu_shift.sdc, \
-    $(FINISH_KEY) $(VIEW_CORNERS))
+VIEWS_KEY := $(call stage_key,flow/views.sh flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/abstract.tcl \
+    scripts/views_readback.sh scripts/views_readback_lef.tcl scripts/views_readback_gds.py scripts/views_readback_sta.tcl \
+    $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl,$(FINISH_KEY))
 
 .PHONY: cts global-route route eco antenna finish views signoff clock-report hold-report utilization-report \
     clock-report-bad hold-report-bad utilization-report-bad
@@ -91,22 +103,44 @@ $(FLU_BUILD)/9_finish.stamp: FORCE $(FLU_BUILD)/8_antenna.stamp
 	$(call run_stage,$@,$(FINISH_KEY),QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
 
 # Each corner's timing view is written in a session of its own, since a session with several
-# corners gives every view the slow corner's clock-to-output.
+# corners gives every view the slow corner's clock-to-output. The views are then read back.
 $(FLU_BUILD)/10_views.stamp: FORCE $(FLU_BUILD)/9_finish.stamp
 	$(call run_stage,$@,$(VIEWS_KEY),$(MAKE) --no-print-directory -f flow/flow.mk -f flow/pd.mk view-files)
 
-.PHONY: view-files
+.PHONY: view-files views-readback views-readback-bad
+# Two sessions run at a time and share the flow's threads.
 view-files:
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
-	done
-	$(OPENROAD) flow/abstract.tcl
-	cp $(FLU_BUILD)/final.gds $(VIEWS)/flu.gds
-	cp $(FLU_BUILD)/final.v $(VIEWS)/flu.v
-	cp constraints/flu_func.sdc constraints/flu_shift.sdc $(VIEWS)/
+	OPENROAD="openroad -no_init -no_splash -exit -threads $$(( $(FLOW_THREADS) / 2 ))" flow/views.sh
+	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/pd.mk views-readback
 	ls -l $(VIEWS)
+
+# the views in the tools of the top level, against the block's own timing from the views stage
+READBACK = READBACK_VIEWS=$(1) READBACK_WORK=$(2) READBACK_ODB=$(FLU_BUILD)/final.odb \
+    READBACK_REFERENCE=$(FLU_BUILD)/reports scripts/views_readback.sh
+
+views-readback:
+	@$(call READBACK,$(VIEWS),$(FLU_BUILD)/readback)
+
+# The bad view set lacks a pin in the abstract, has the fast SPEF at the slow corner and the slow
+# Liberty at the fast one, keeps the shift constraints that source the sign-off command's SDC
+# procedures and has an empty record macro in the layout. The target succeeds only when the
+# read-back fails on each.
+VIEWS_BAD := $(FLU_BUILD)/check_bad/views
+VIEWS_BAD_ITEMS := '^FAIL lef .*signal pins' '^FAIL netlist [0-9]* ports, abstract' '^FAIL gds .*without shapes' \
+    '^FAIL netlist func ss_100C_1v60 setup' '^FAIL netlist shift .*standalone constraints' \
+    '^FAIL model func ff_n40C_1v95 liberty setup slack'
+
+views-readback-bad:
+	@tests/cases/views_bad.sh $(VIEWS) $(VIEWS_BAD) $(SHIFT_SDC)
+	@if $(call READBACK,$(VIEWS_BAD),$(VIEWS_BAD)_readback) > $(FLU_BUILD)/logs/views_readback_bad.log 2>&1; then \
+	    echo "the read-back passed the bad views"; exit 1; \
+	fi
+	@for item in $(VIEWS_BAD_ITEMS); do \
+	    grep -q "$$item" $(FLU_BUILD)/logs/views_readback_bad.log || { echo "not caught: $$item"; exit 1; }; \
+	done
+	@grep '^FAIL' $(FLU_BUILD)/logs/views_readback_bad.log
+	@echo "the read-back failed on the bad views, as it must"
 
 # own reports on the final layout
 REPORT_LOGS := $(FLU_BUILD)/logs

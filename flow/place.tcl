@@ -24,8 +24,12 @@ foreach port {scan_en test_mode} {
 # repair would leave them unbuffered, so it sees them free here; the sign-off modes hold them.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+source flow/sram_buffers.tcl
+
 # slew, capacitance and fanout at both corners
-repair_design
+# The margins leave room for the detours and antenna diodes of the routed nets, which the
+# first routed layout showed up to 1.5 ns of slew at ss on nets that passed here.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_connect
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 68000
 
 [limits]
 ir_drop_pct = 3
@@ -75,3 +75,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_vectors_per_site_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7127000
