@@ -2,132 +2,360 @@ Katowice-FLU integration notes
 ==============================
 
 Katowice-FLU is delivered as one hard block, ``flu``, in sky130hd. It contains ten SRAM macros
-and about 38,000 cells on one supply domain, with pins on all four edges. The planned core is
-2,907 x 2,423 um. That outline is an estimate until it is fixed at RTL freeze from the measured
-area. Behaviour at the ports and registers is given in the Katowice-FLU interface specification,
-and the floorplan and clocking in the implementation plan.
+and about 52,000 placed cells on one supply domain, with signal pins on all four edges and its
+own power grid on met4 and met5. The die is 2,921.0 x 2,439.84 um. Behaviour at the ports and
+registers is given in the Katowice-FLU interface specification, and the floorplan and clocking
+in the Katowice-FLU implementation plan.
 
-Sign-off has not been run yet. None of the views below exists yet, and the figures in these
-notes are limits or plan targets, not measurements.
+The block is not signed off yet. The figures below come from the first full pass, the routed
+database of commit 72ca749. Those of the sign-off run were recorded in the ECO repair run, and
+those of the views and their read-back in the views read-back run, both on that database. Each
+figure names its run, so that it can be refreshed from the release run. Figures that rest on the
+typical-only SRAM view are estimates and are marked so.
 
 Hand-off views
 --------------
 
-All views are built from one clean run of the Makefile.
+``make views`` writes the views from the final database of the run into ``build/flu/views/``, and
+``make signoff`` includes it. The stage then reads every view back in the tool that the top level
+will use (``make views-readback`` runs that step alone), and it fails when a check fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 50 26
+
+   * - File
+     - Content
+     - Read back in
+   * - ``flu.gds``
+     - final layout with the SRAM and standard-cell layouts merged, top cell ``flu``
+     - KLayout
+   * - ``flu.lef``
+     - abstract: outline, signal and supply pins, obstructions
+     - OpenROAD
+   * - ``flu.v``, ``flu_supplies.v``
+     - final netlist, without and with the supply connections (ports ``VDD`` and ``VSS``)
+     - OpenSTA, KLayout
+   * - ``flu_ss_100C_1v60.lib``, ``flu_tt_025C_1v80.lib``, ``flu_ff_n40C_1v95.lib``
+     - timing model of the functional mode, one corner each
+     - OpenSTA
+   * - ``flu_ss_100C_1v60.spef``, ``flu_tt_025C_1v80.spef``, ``flu_ff_n40C_1v95.spef``
+     - extracted parasitics: maximum RC with ss, nominal with tt, minimum RC with ff
+     - OpenSTA
+   * - ``flu_func.sdc``, ``flu_shift.sdc``
+     - constraints of each mode
+     - OpenSTA
+
+Each timing model is written in an OpenROAD session with only its own corner loaded, so the fast
+model carries fast clock-to-output delays. The model is made from the functional constraints
+without port drivers and output loads. A driver on a clock port would be counted into every arc,
+and the model adds the constraints' output load to its own clock-to-output tables, which the top
+would then count a second time (0.1 ns at ss on the first pass). The models have no OCV derate,
+and their check arcs do not depend on the input slew. Timing at the top applies its own derates
+and drivers.
+
+The SPEF is extracted with the kit's resistance per cut, as the sign-off run extracts. On the
+first pass each corner's SPEF equals the sign-off run's own apart from its date line.
+
+The SDC files are written by OpenSTA after it has read the project's constraints with all three
+corners loaded. They source no file and contain no variable, and every number is resolved. The
+port delays count from the mean clock arrival at the registers (see Port budgets), and each names
+the register clock pin nearest that mean at all three corners as its ``-reference_pin``, so the
+files must be read with the final netlist. The derates of the SRAMs name their Liberty libraries
+(``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib`` and
+``sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib``), which timing of the netlist needs beside
+the standard cells. The written files carry no comments. The reason for each exception is given
+in the project's constraints (``constraints/``).
+
+Read-back
+~~~~~~~~~
+
+The read-back of the first pass (views read-back run, commit 72ca749) passed every check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
 
    * - View
-     - Content
-   * - GDS
-     - final layout, SRAMs included
-   * - LEF abstract
-     - outline, signal and supply pins, obstructions on met1 to met5 over the whole block
+     - Check
+     - Result
+   * - abstract
+     - outline, each signal pin's name, direction, shape, edge and layer against the layout,
+       supply pins, obstructions over the macros, the grid and the die on met1 to met5
+     - 483 signal pins (west 260, north 33, east 68, south 122), supply pins as in the layout,
+       no gap over the 10 macros or 114,836 grid shapes
+   * - layout
+     - one top cell, outline against the abstract, no empty cell, placed cells per master against
+       the netlist, pin labels inside the abstract's pins
+     - 504 cells, none empty, the netlist's 52,227 cells (10 macros among them) placed as
+       listed, 483 signal pins and both supplies labelled
+   * - netlists
+     - ports against the abstract, supply ports and cells of the second netlist
+     - equal
+   * - netlist, SPEF, SDC
+     - every driver with a load annotated, plain SDC only, worst setup and hold slack and failing
+       endpoints against the block's own timing, both modes, each corner
+     - setup and hold within 1.1 ps of the block's own (table below)
    * - Liberty
-     - one file for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each is written in a
-       session with only that corner loaded and from constraints without port driving cells, so
-       that the fast view carries fast clock-to-output arcs and no driver delay.
-   * - Final netlist
-     - Verilog of the routed block, with scan chains, clock tree and hold cells
-   * - SPEF
-     - one file per corner: maximum RC with ss, nominal with tt, minimum RC with ff
-   * - SDC
-     - one file per mode, ``func`` and ``shift``
+     - voltage and temperature of the corner, pins against the netlist, an arc for every timed
+       port, setup and input hold slack at 425 ports against the netlist under the same
+       constraints
+     - within 0.5 ps at every corner
 
-Timing through the SRAMs rests on their typical-only Liberty views, with a 10% derate. Arcs of
-the block's Liberty that pass through an SRAM are therefore estimates at all corners.
+.. list-table:: Worst slack of the views in OpenSTA against the block's own (ns)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Mode, corner
+     - Setup, views
+     - Setup, own
+     - Hold, views
+     - Hold, own
+     - Sign-off run
+   * - func, ss
+     - -0.6978
+     - -0.6978
+     - 0.3201
+     - 0.3201
+     - -0.6978, 0.3201
+   * - func, tt
+     - 3.8834
+     - 3.8845
+     - 0.0600
+     - 0.0600
+     - 3.8845, 0.0600
+   * - func, ff
+     - 4.5630
+     - 4.5630
+     - 0.0137
+     - 0.0137
+     - 4.5630, 0.0137
+   * - shift, ss
+     - 5.9369
+     - 5.9369
+     - 0.3201
+     - 0.3201
+     - 5.9369, 0.3201
+   * - shift, tt
+     - 8.6573
+     - 8.6573
+     - 0.0600
+     - 0.0600
+     - 8.6573, 0.0600
+   * - shift, ff
+     - 9.9564
+     - 9.9564
+     - 0.0137
+     - 0.0137
+     - 9.9564, 0.0137
+
+The block's own figures come from an OpenROAD session on the final database with the project's
+constraints, one corner a session as the sign-off run times it. The 1.1 ps at tt is the port
+paths' reference pin, which the hand-off SDC picks for all three corners and the single-corner
+session for tt alone.
+
+Note that the timing model has one clock-to-output delay per edge, the late one. At an output
+fed by paths of different length, hold read from the model is optimistic. On the first pass this
+is the case at ``ahb_hrdata`` and ``ahb_hresp``, where the model's hold slack exceeds the
+netlist's by up to 6.18 ns at ss, 3.23 ns at tt and 1.93 ns at ff (``ahb_hrdata[19]``). Hold at
+these outputs must be timed with the netlist and SPEF, or taken from the block's constraints, in
+which the block meets an output hold requirement of 0.0 ns.
+
+Pins
+----
+
+Signal pins are 0.14 x 0.485 um on met2 on the north and south edges and 0.8 x 0.3 um on met3
+on the west and east edges. The abstract obstructs met1 to met5 over the whole die, because the
+block routes its signals on all five layers, so nothing of the top can be routed over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place (um from the block origin)
+   * - west
+     - met3
+     - ``cmp_valid``, ``cmp_data`` (260); site s faces its tile row, site 0 at the north
+     - y 582 to 2,012
+   * - north
+     - met2
+     - ``pg_addr``, ``pg_start`` (31)
+     - x 391 to 419
+   * - north
+     - met2
+     - ``clk_pat``, ``rst_pat_n``, above the block's column channel
+     - x 1,182.0 and 1,182.9
+   * - east
+     - met3
+     - ``drain_valid``, ``drain_data``, ``drain_ready`` (66), beside the record macros
+     - y 1,175 to 1,265
+   * - east
+     - met3
+     - ``clk_drain``, ``rst_drain_n``
+     - y 1,160.4 and 1,247.5
+   * - south
+     - met2
+     - AHB ports (86)
+     - x 420 to 1,492
+   * - south
+     - met2
+     - ``hclk``, ``hresetn``
+     - x 1,429.5 and 1,456.1
+   * - south
+     - met2
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (34)
+     - x 1,907 to 1,938
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 8 12 12 14 14 10 16
+The three clocks are asynchronous to each other in the functional mode. ``clk_pat`` comes from the
+chip clock root that also clocks the pattern generator and the pin comparators, which launch
+``pg_addr``, ``pg_start``, ``cmp_valid`` and ``cmp_data``, so their trees are balanced against the
+block's ``clk_pat`` insertion delay. ``clk_drain`` and ``hclk`` matter only against the trees of the
+fail-memory controller and the fabric.
 
-   * - Port
-     - Edge
-     - Function
-     - Shift
-     - Insertion limit
-     - Plan target
-     - Skew limit
-     - Relation
+The table gives the insertion delay over every register and macro clock pin of each tree (views
+read-back run, commit 72ca749). Each sink counts with the midway between its early and late
+arrival, with the constraints' ``sky130_fd_sc_hd__buf_4`` driving the clock port. The mean is the
+reference of the port budgets. The Liberty views carry the earliest and latest arrival as their
+clock tree paths, measured from an undriven port, which reads 0.03 ns (ff) to 0.09 ns (ss) lower.
+
+.. list-table:: Insertion delay (ns)
+   :header-rows: 1
+   :widths: 16 10 14 12 12 12 24
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest
+     - Mean
+     - Latest
+     - Limit at ss
    * - ``clk_pat``
-     - north
-     - 12.5 ns
-     - 40 ns
-     - 3.5 ns
-     - 3.0 ns
-     - 0.6 ns
-     - chip clock root
+     - ss
+     - 12,407
+     - 3.186
+     - 3.576
+     - 3.969
+     - 3.5 (not met)
+   * -
+     - tt
+     -
+     - 1.753
+     - 2.001
+     - 2.260
+     -
+   * -
+     - ff
+     -
+     - 1.154
+     - 1.316
+     - 1.479
+     -
    * - ``clk_drain``
-     - east
-     - 16 ns
-     - 40 ns
-     - 4.0 ns
-     - 2.5 ns
-     - 0.6 ns
-     - asynchronous
+     - ss
+     - 407
+     - 3.453
+     - 3.608
+     - 4.021
+     - 4.0 (not met)
+   * -
+     - tt
+     -
+     - 1.856
+     - 1.966
+     - 2.260
+     -
+   * -
+     - ff
+     -
+     - 1.197
+     - 1.274
+     - 1.462
+     -
    * - ``hclk``
-     - south
-     - 20 ns
-     - 40 ns
-     - 4.0 ns
-     - 2.5 ns
-     - 0.6 ns
-     - asynchronous
+     - ss
+     - 545
+     - 3.826
+     - 3.939
+     - 4.012
+     - 4.0 (not met)
+   * -
+     - tt
+     -
+     - 2.114
+     - 2.200
+     - 2.246
+     -
+   * -
+     - ff
+     -
+     - 1.370
+     - 1.420
+     - 1.452
+     -
 
-``clk_pat`` comes from the chip clock root that also clocks the pattern generator and the pin
-comparators, which launch ``pg_addr``, ``pg_start``, ``cmp_valid`` and ``cmp_data``. Their trees
-are balanced against the block's ``clk_pat`` insertion delay. Until it is measured, 3.0 ns is the
-figure to plan with and 3.5 ns the most the block will have. The measured figure will be carried
-by the Liberty view. ``clk_drain`` and ``hclk`` are asynchronous to ``clk_pat`` and to each other.
-Their insertion delay matters only against the trees of the fail-memory controller and the
-fabric.
+The project's clock report on the same database reads the latest ``clk_pat`` arrival at ss as
+3.959 ns, because it extracts without the resistance of the cuts. The sign-off run's mean arrivals
+(3.576, 3.607 and 3.939 ns at ss) agree with the table within 1 ps.
 
-In shift mode the same 25 MHz test clock drives all three clock ports. The shift constraints
-assume the same edge at the three ports. Chains that change domain pass through lockup latches,
-which give each hop half a shift period (20 ns) against differences in arrival. The chip's test
-clock distribution should keep the difference between the three ports well inside that, and the
-chip-level timing of the shift mode shows the real figure.
+Scan shift
+~~~~~~~~~~
 
-Resets
-------
+In shift mode the same 25 MHz test clock drives all three clock ports, and the shift constraints
+assume its edge at the three ports at the same time. The plan balances the three trees to one
+latency for this mode. On the first pass the mean arrival of hclk is 0.36 ns later than that of
+clk_pat at ss (insertion table above), and the block's shift timing includes it. The chains cross
+domains at two lockup latches (chain 0 from hclk to
+clk_drain, chain 1 from clk_drain to clk_pat), which give those hops about half a shift period.
 
-.. list-table::
+The shift constraints time every path between two trees, the functional data into the scan flops'
+D pins included, because the kit's scan flops time D whatever the scan enable. A skew between two
+ports comes straight out of the hold slack of the paths towards the later port and out of the
+setup slack of the paths towards the earlier one. The table gives the smallest of these slacks at
+the three corners (views read-back run, commit 72ca749), so it is the skew that the top may add
+between two ports with the block's shift constraints still met. It includes the 50 ps hold
+uncertainty and the 5% derates.
+
+.. list-table:: Skew between the clock ports in shift mode (ns)
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 30 20 20 30
 
-   * - Port
-     - Assertion
-     - Release
-   * - ``rst_pat_n``
-     - asynchronous
-     - at any time. The block releases its clk_pat domain on the second clk_pat edge after the
-       port rises.
-   * - ``rst_drain_n``
-     - asynchronous
-     - at any time. The block releases its clk_drain domain on the second clk_drain edge.
-   * - ``hresetn``
-     - asynchronous
-     - synchronous to ``hclk``, as AHB requires. The release is timed as recovery and removal,
-       with the same input delay as the AHB inputs.
+   * - Ports
+     - Second port later by at most
+     - Second port earlier by at most
+     - Scan data alone (lockup hop)
+   * - ``clk_pat``, ``clk_drain``
+     - 0.181 (ff)
+     - 0.103 (ff)
+     - later by 16.07, earlier by 20.45
+   * - ``clk_pat``, ``hclk``
+     - 0.190 (ff)
+     - 0.141 (ff)
+     - no hop
+   * - ``clk_drain``, ``hclk``
+     - 0.177 (ff)
+     - 0.183 (ff)
+     - later by 16.97, earlier by 20.20
 
-Each reset may be asserted alone, and the interface specification states what each one does
-(section Resets). No port accepts a transfer while the logic behind it is in reset.
-
-With ``test_mode`` at 1 the two reset synchronizers are bypassed and the reset ports act directly.
-The reset ports must be held high during scan shift.
+The chip's test clock distribution must therefore keep the three ports within 0.10 ns of each
+other at ff for the block's shift constraints, although the scan data alone would allow about
+16 ns. The narrow figure is set by functional crossings into synchronizers and the configuration
+copy, which do not move data in shift mode. The binding pair is ``clk_pat`` arriving late after
+``clk_drain``, with a hold slack of 0.103 ns at ``u_record_buffer.u_read_pointer_sync``.
 
 Port budgets
 ------------
 
-Input delays are the time that the chip takes outside the block, counted from the mean clock
-arrival at the block's registers. Output delays are the time left outside the block before the
-receiving register. The block assumes that inputs are driven by ``sky130_fd_sc_hd__buf_4`` or
-stronger and that outputs drive at most 20 fF.
+The budgets are the specification's. Input delays are the time that the chip takes outside the
+block, and output delays the time left outside the block before the receiving register. Both
+count from the mean clock arrival at the block's registers, given in the insertion table above.
+The block assumes that every input is driven by ``sky130_fd_sc_hd__buf_4`` and that every output
+drives 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -175,41 +403,128 @@ stronger and that outputs drive at most 20 fF.
      -
      - 9.0 ns
      - 0.0 ns
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - south
+     - test clock
+     - 20.0 ns
+     - 20.0 ns
+     - 0.0 ns
 
-Site s of the compare bus enters the west edge at the height of the site's tile row, site 0 at
-the north. ``clk_pat`` and ``rst_pat_n`` enter the north edge above the block's column channel,
-``clk_drain`` and ``rst_drain_n`` the east edge, and ``hclk`` and ``hresetn`` the south edge.
+In shift mode every functional port is timed to the test clock under the same 20 ns budget,
+although it carries no test data. On the first pass three ``ahb_hrdata`` outputs miss their
+budget by up to 0.175 ns at ss (ECO repair run, commit 72ca749).
 
-Scan
-----
+Resets and test mode
+--------------------
 
-======================  =====  ==============================================================
-Port                    Edge   Use
-======================  =====  ==============================================================
-``scan_en``             south  0 in functional mode, 1 in shift mode
-``test_mode``           south  0 in functional mode, 1 in shift mode, bypasses the reset
-                               synchronizers
-``scan_in[15:0]``       south  chain inputs
-``scan_out[15:0]``      south  chain outputs, tied low in the RTL
-======================  =====  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
 
-The block has 16 chains of about 670 flops each (estimate), shifted at 25 MHz. Only the
-functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at
-0 is not a mode of the block's constraints. The scan port delays stand in the shift constraints.
-The hand-off has no separate chain description, and the chains are traced in the final netlist
+   * - Port
+     - Assertion
+     - Release
+   * - ``rst_pat_n``
+     - asynchronous
+     - at any time. The block releases its clk_pat domain on the second clk_pat edge after the
+       port rises. The path into the synchronizer is bounded to 12.5 ns and has no hold check.
+   * - ``rst_drain_n``
+     - asynchronous
+     - at any time. The block releases its clk_drain domain on the second clk_drain edge, with the
+       same bound.
+   * - ``hresetn``
+     - asynchronous
+     - synchronous to ``hclk``, as AHB requires. The release is timed as recovery and removal,
+       with the input delay of the AHB inputs.
+
+Each reset may be asserted alone, and the interface specification states what each one does
+(section Resets). No port accepts a transfer while the logic behind it is in reset.
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional operation, and the functional
+constraints hold them there by case analysis. In shift mode both are 1. ``test_mode`` bypasses the
+two reset synchronizers so that the reset ports reach their flops directly, and the reset ports
+must then be held high. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode
+of the block's constraints. The 16 chains (833 or 834 flops each) are traced in the final netlist
 from ``scan_in`` to ``scan_out``.
 
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, at the ends of the met4 straps on the north and south
-edges and of the met5 straps on the west and east edges. The SRAM supplies are joined to them
-inside the block.
+The supply pins ``VDD`` and ``VSS`` are the ends of the block's straps on the die edge, 1.6 um
+wide. The SRAM supplies are joined to them inside the block.
 
-The block's static drop is limited to 3% per rail at ss (48 mV of 1.60 V), measured from its
-supply pins with 5 mW per bitmap macro and 3 mW per record macro. The drop of the chip grid up to
-those pins adds to it, so the chip's limit must be shared out between the chip grid and this
-3%. The block's total power comes from its workload run and has not been measured.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 22 50
+
+   * - Edges
+     - Layer
+     - Pins per edge
+     - Place (um from the block origin)
+   * - west, east
+     - met5
+     - 88 VDD, 89 VSS
+     - pitch 27.2 per net, VSS from y 23.68, VDD from y 37.28
+   * - north, south
+     - met4
+     - 106 VDD, 107 VSS
+     - pitch 27.14 per net, VSS from x 22.89, VDD from x 36.46
+
+The block's grid expects to be fed at every met5 strap end on the west and east edges, where the
+chip's met5 straps continue the block's at the same heights. The sign-off run feeds these pins
+alone, and the drop below holds only for them. The met4 strap ends on the north and south edges
+may be joined as well, but the figure does not count on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at ss (1.60 V)
+     - Value
+     - Run
+   * - Static drop, VDD
+     - 7.53 mV, 0.47% (estimate)
+     - ECO repair, 72ca749
+   * - Static drop, VSS
+     - 7.43 mV, 0.46% (estimate)
+     - ECO repair, 72ca749
+   * - Power on the workload
+     - 138.1 mW (estimate)
+     - ECO repair, 72ca749
+   * - SRAM macros
+     - 87.1 mW, of which 46.0 mW are the specification's per-macro figures and 41.1 mW the SRAM
+       view's own
+     - ECO repair, 72ca749
+   * - Clock network, registers, other logic
+     - 23.1, 19.3 and 8.6 mW
+     - ECO repair, 72ca749
+   * - Leakage
+     - 0.60 mW
+     - ECO repair, 72ca749
+
+The power comes from the testbench's sustained workload (172.6 us) on the final netlist at ss,
+with the extracted parasitics and 5 mW per bitmap macro and 3 mW per record macro added to the
+SRAM view's own power.
+
+The block's limit is the specification's 3% per rail (48 mV at 1.60 V), measured from the feed
+points. The drop of the chip's grid up to the feed points adds to it, so the chip's limit is
+shared between the two levels. Against the sign-off command's default of 5% of the supply for a
+top level, the block's 3% leaves 2% (32 mV) to the chip grid up to the feed points.
+
+What rests on the typical-only SRAM view
+----------------------------------------
+
+The SRAMs have a Liberty view at typical only, which the block uses at every corner with a 10%
+derate. These figures therefore rest on it and are estimates:
+
+* every path inside the block that starts or ends at an SRAM pin, in particular hold at the SRAM
+  inputs at ff, for which the implementation plan keeps 100 ps of margin (section Budgets),
+* the power of the macros (41.1 mW of the 138.1 mW) and the static drop, which follows from the
+  power,
+* the SRAM clock pins' load in the insertion delay of ``clk_pat`` and ``clk_drain``.
+
+No arc of the block's Liberty views passes through an SRAM (views read-back run, commit 72ca749),
+so the port timing at the top does not rest on the SRAM view.
 
 Status
 ------
@@ -219,23 +534,23 @@ Status
    :widths: 40 30 30
 
    * - Item
-     - Plan
-     - Measured
-   * - Core outline
-     - 2,907 x 2,423 um
-     - not yet
-   * - ``clk_pat`` insertion delay at ss
-     - 3.0 ns
-     - not yet
-   * - ``clk_drain``, ``hclk`` insertion delay at ss
-     - 2.5 ns
-     - not yet
-   * - Static drop per rail at ss
-     - at most 3%
-     - not yet
-   * - Power with the workload
-     - 46 mW in the macros, logic not estimated
-     - not yet
+     - Limit
+     - First pass, commit 72ca749
    * - Sign-off run, both modes, all corners
      - SIGNOFF PASS
-     - not run
+     - SIGNOFF OPEN (ECO repair run)
+   * - Setup at ss, func
+     - 0
+     - -0.698 ns (ECO repair run)
+   * - Hold, both modes, all corners
+     - 0
+     - 0.014 ns at ff (ECO repair run)
+   * - ``clk_pat`` insertion at ss
+     - 3.5 ns
+     - 3.969 ns (views read-back run)
+   * - Views read back
+     - every check
+     - passed (views read-back run)
+
+The release run will replace these figures. The items that stay open at that point are listed in
+the README.

@@ -1,8 +1,9 @@
 set build $::env(FLU_BUILD)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $build/views
+set spef $views/flu_$corner.spef
 
-set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach lib $::env(SRAM_LIBS) {
     read_liberty $lib
@@ -10,26 +11,129 @@ foreach lib $::env(SRAM_LIBS) {
 read_db $build/final.odb
 
 # parasitics
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-write_spef $views/flu_$corner.spef
-if {![file exists $views/flu_$corner.spef] || [file size $views/flu_$corner.spef] == 0} {
-    error "no parasitics were extracted at $corner"
+# The technology LEF gives the cuts no resistance, so the kit's figures per cut are set before
+# extraction, as the sign-off run does. The SPEF then equals the sign-off run's own.
+if {$mode eq "func"} {
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    write_spef $spef
 }
-# The timer sees extracted parasitics only once they are read back.
-read_spef $views/flu_$corner.spef
+if {![file exists $spef] || [file size $spef] == 0} {
+    error "no parasitics at $corner"
+}
+read_spef $spef
 
-# timing view
-# The model is written from a copy of the functional constraints without the driving cells,
-# because a driving cell on the clock ports would be counted into every arc of the model.
-set file [open $::env(FUNC_SDC)]
-set constraints [regsub -all -line {^set_driving_cell .*$} [read $file] {}]
-close $file
-set file [open $views/flu_func_view_$corner.sdc w]
-puts $file $constraints
-close $file
+# the block's own timing, read back against the views
 set ::clock_tree_built 1
-read_sdc $views/flu_func_view_$corner.sdc
+read_sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
 set_propagated_clock [all_clocks]
-write_timing_model -library_name flu_$corner -cell_name flu $views/flu_$corner.lib
-file delete $views/flu_func_view_$corner.sdc
+
+proc ns {seconds} {
+    format %.4f [expr {$seconds * 1e9}]
+}
+
+set report [open $build/reports/views_${mode}_$corner.txt w]
+puts $report [format "timing %s %s setup_wns %s setup_tns %s setup_failing %d hold_wns %s hold_tns %s hold_failing %d" \
+    $mode $corner [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] [ns [sta::worst_slack_cmd min]] \
+    [ns [sta::total_negative_slack_cmd min]] [sta::endpoint_violation_count min]]
+
+# insertion delay per clock
+# Each sink takes the midway between its early and late arrival, with the driving cell of the
+# constraints on the clock port.
+if {$mode eq "func"} {
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property [$pin instance] is_clock_gate]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            error "[get_full_name $pin] is reached by [llength $clocks] clocks"
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$late eq "" || $late > 1e20} {
+            error "[get_full_name $pin] has no clock arrival"
+        }
+        dict lappend arrivals [get_name [lindex $clocks 0]] [expr {($early + $late) / 2.0}]
+    }
+    foreach clock {clk_pat clk_drain hclk} {
+        set times [lsort -real [dict get $arrivals $clock]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $report [format "clock %s %s sinks %d earliest %.4f mean %.4f latest %.4f" $clock $corner \
+            [llength $times] [lindex $times 0] $mean [lindex $times end]]
+    }
+}
+
+# skew that the shift mode allows between the clock ports
+# The test clock drives all three ports, so a path between the trees of two ports loses exactly
+# the skew between them from its hold slack (the capture port late) or from its setup slack (the
+# capture port early). Each register is assigned to the port that its clock pin traces back to.
+proc source_port {net} {
+    global port_of_net
+    set name [get_full_name $net]
+    if {[info exists port_of_net($name)]} {
+        return $port_of_net($name)
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+        set port [get_full_name [get_ports $name]]
+    } elseif {[llength $drivers] == 1} {
+        set instance [[lindex $drivers 0] instance]
+        set input {}
+        foreach pin [get_pins -of_objects $instance] {
+            if {[get_name $pin] in {A CLK}} {
+                set input $pin
+            }
+        }
+        if {$input eq ""} {
+            error "[get_property $instance ref_name] drives clock net $name and has no input A or CLK"
+        }
+        set port [source_port [get_nets -of_objects $input]]
+    } else {
+        error "clock net $name has [llength $drivers] drivers"
+    }
+    set port_of_net($name) $port
+    return $port
+}
+
+if {$mode eq "shift"} {
+    set members {}
+    set scan_inputs {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set port [source_port [get_nets -of_objects $pin]]
+        dict lappend members $port [$pin instance]
+        foreach input [get_pins -of_objects [$pin instance]] {
+            if {[get_name $input] eq "SCD"} {
+                dict lappend scan_inputs $port $input
+            }
+        }
+    }
+    # Every path between two trees is timed, functional data included, because the kit's scan
+    # flops time D whatever the scan enable. The scan data pins alone give the chain hops.
+    foreach launch {clk_pat clk_drain hclk} {
+        foreach capture {clk_pat clk_drain hclk} {
+            if {$launch eq $capture} {
+                continue
+            }
+            set line [format "skew %s %s %s" $launch $capture $corner]
+            foreach {check side ends} [list hold min $members setup max $members \
+                    scan_hold min $scan_inputs scan_setup max $scan_inputs] {
+                set paths [find_timing_paths -path_delay $side -from [dict get $members $launch] \
+                    -to [dict get $ends $capture] -group_path_count 1]
+                if {[llength $paths] == 0} {
+                    append line " $check none"
+                } else {
+                    append line [format " %s %.4f" $check [get_property [lindex $paths 0] slack]]
+                }
+            }
+            puts $report $line
+        }
+    }
+}
+close $report
