@@ -844,12 +844,12 @@ global placement. The target is 46% with an outline of 1.2:1, wide to tall.
    * - Core at 1.2:1
      - 2,907 x 2,423 um
 
-The outline is fixed at RTL freeze from the measured area.
-
-.. note::
-
-   Trial synthesis figures, to replace the estimates above: standard-cell area after scan
-   replacement, tap count and area, and the resulting core size. Not measured yet.
+The outline was fixed at RTL freeze from the measured area: die 2,921.0 x 2,439.84 um
+(7,126,773 um²), core 2,900.76 x 2,418.08 um, 10.12 um in from the die edge on the east and west
+and 10.88 um on the north and south. The floorplan keeps these corners as constants, so a later
+netlist moves only the utilization. The netlist with the FIFO output stages and the registered
+AHB read data gives 46.29% at global placement (589,034 um² of cells and taps, floorplan check of
+the closure placement, 2026-12-21).
 
 With these figures the standard cells fill only about 13% of the area left free by the macros.
 The zones below therefore serve wire length and clock structure rather than congestion.
@@ -876,7 +876,9 @@ Coordinates are in um from the lower left corner of the core. Data flows from we
        rows and between columns, each tile's pipeline beside the pins of its macro
    * - Record band
      - x 1,906 to 2,350
-     - each site's record builder and FIFO at its row's height, the arbiter at mid-height
+     - each site's record builder and FIFO at its row's height; the arbiter and the five
+       output stages at mid-height, their flops seeded in a 320 x 200 um block 30 um west of the
+       record macros and held there during global placement
    * - Record macros
      - x 2,350 to 2,830, y 754 to 1,669
      - the two buffer macros stacked at mid-height with a 120 um channel between them
@@ -943,6 +945,20 @@ South  AHB (86), ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``,
 
 Signals are routed on met1 to met5.
 
+SRAM pins
+~~~~~~~~~
+
+The kit's SRAM abstracts give their input pins no antenna gate area, so a router and a checker
+that read them would see no gate behind a long net into an SRAM. The flow's run-time copy of each
+abstract gives every input pin an ``ANTENNAGATEAREA`` of 0.06 um², the gate area of a small
+input stage, so that antenna repair treats these pins like any other gate. With so small a gate,
+a few hundred microns of met3 or met4 already break the side-area rule, and on the first routed
+layout two address inputs still did after three rounds of diodes. Every SRAM input whose driver
+lies more than 100 um away therefore gets a ``buf_4`` beside the pin during placement, and so
+does every read-data output with a load that far away. The long net then ends on a standard
+cell, whose diodes and slew repair work as usual, and the SRAM pin sees a short net with a
+sharp edge.
+
 Clock trees
 -----------
 
@@ -959,12 +975,23 @@ clock-pin slew limit. Sharing a parent keeps the non-common part of each hold ch
 inputs to one leaf. The stock tree builder puts macro clock pins on a separate tree. The flow
 instead hangs each macro clock pin on the leaf of its launching registers.
 
-The 64 clock gates of the record FIFOs sit in the record band, each driving the 64 flops of one
-entry. The tree builder balances gated branches against free ones only coarsely, so the record
-band's skew is the first figure to check in the clock report.
+The 88 clock gates of the record FIFOs (22 per site) sit in the record band, each driving the 64
+flops of one entry. The tree builder balances gated branches against free ones only coarsely, so
+the record band's skew is the first figure to check in the clock report.
+
+The clk_pat root and the first cell below each trunk tap are inverters (``clkinv_16``, and
+``clkinv_8`` for a group of clock gates), so every sink passes an even number of them, which the
+flow checks. An inverter drives the trunk's 0.6 pF with a sharper edge than a buffer of its size,
+and every tap passes that edge on. The clock gates are ``sdlclkp_4``. Branches are balanced to the
+latest one with ``clkbuf_4`` delay buffers, and the last delay buffer of each branch is then sized
+between ``clkbuf_2`` and ``clkbuf_16``, or taken out, toward the target, because one buffer moves a
+branch by 0.25 to 0.4 ns. Weaker delay cells drive a branch inverter's input over the 0.75 ns slew
+limit at ss. A branch more than 1.5 mm from its tap gets a repeater halfway.
 
 ``clk_drain`` enters on the east edge beside the record macros and serves the buffer's read side
-and the drain port. ``hclk`` enters on the south edge and serves the AHB side of ``u_regs``.
+and the drain port, but also registers as far as the south band. It has a trunk of its own down
+the east side, since one root buffer for its whole tree drove about 1 pF with a 1.7 ns edge on
+the first routed layout. ``hclk`` enters on the south edge and serves the AHB side of ``u_regs``.
 
 Power grid
 ----------

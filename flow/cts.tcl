@@ -406,6 +406,17 @@ foreach clock $::env(CTS_CLOCKS) {
                 [$trunk findITerm X] connect $tap
             }
         }
+        # A branch that lies far from its tap, such as the clk_drain registers near the west
+        # band, gets a repeater halfway, so that no tap drives a bare wire across the die.
+        lassign [[$load findITerm A] getAvgXY] found load_x load_y
+        lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+        if {abs($load_x - $tap_x) + abs($load_y - $tap_y) > $::env(CTS_REPEAT_DISTANCE) * $dbu} {
+            set name [$load getName]_repeat
+            set repeater [add_buffer $name $trunk_master [expr {($load_x + $tap_x) / 2}] [expr {($load_y + $tap_y) / 2}]]
+            [$repeater findITerm A] connect $tap
+            set tap [add_net $name]
+            [$repeater findITerm X] connect $tap
+        }
         [$load findITerm A] connect $tap
     }
 }
@@ -548,9 +559,10 @@ detailed_placement
 # latency trim
 # A delay buffer moves its branch by 0.25 to 0.4 ns, which is coarse against the skew target.
 # The last delay buffer of each branch then steps through the trim cells, which are ordered
-# from the fastest to the slowest: a branch late by more than the tolerance takes the next
-# faster cell, an early one the next slower, and a step that leaves it further from the target
-# is taken back. Every branch steps at once, since the cells load the shared taps only lightly.
+# from the fastest to the slowest, with a bypass of the buffer before the fastest: a branch
+# late by more than the tolerance takes the next faster step, an early one the next slower,
+# and a step that leaves it further from the target is taken back. Every branch steps at once,
+# since the cells load the shared taps only lightly.
 set trim_cells $::env(CTS_TRIM_CELLS)
 set trim_delays {}
 dict for {group mean} $means {
@@ -563,6 +575,17 @@ dict for {group mean} $means {
         }
     }
 }
+proc set_trim {group delay index} {
+    set input [[$::block findInst $group] findITerm A]
+    set net [expr {$index < 0 ? [[$delay findITerm A] getNet] : [[output_of $delay] getNet]}]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+    }
+    if {$index >= 0} {
+        $delay swapMaster [$::db findMaster [lindex $::trim_cells $index]]
+    }
+}
 for {set round 0} {$round < $::env(CTS_TRIM_ROUNDS)} {incr round} {
     set stepped {}
     dict for {group entry} $trim_delays {
@@ -572,10 +595,10 @@ for {set round 0} {$round < $::env(CTS_TRIM_ROUNDS)} {incr round} {
             continue
         }
         set next [expr {$error > 0 ? $index - 1 : $index + 1}]
-        if {$next < 0 || $next >= [llength $trim_cells]} {
+        if {$next < -1 || $next >= [llength $trim_cells]} {
             continue
         }
-        $delay swapMaster [$db findMaster [lindex $trim_cells $next]]
+        set_trim $group $delay $next
         dict set stepped $group [list $delay $index $next]
     }
     if {![dict size $stepped]} {
@@ -589,14 +612,23 @@ for {set round 0} {$round < $::env(CTS_TRIM_ROUNDS)} {incr round} {
             dict set trim_delays $group [list $delay $next]
             incr kept
         } else {
-            $delay swapMaster [$db findMaster [lindex $trim_cells $index]]
+            set_trim $group $delay $index
         }
     }
     set means [group_means]
     puts [format "trim round %d: %d of %d steps kept" $round $kept [dict size $stepped]]
 }
 dict for {group entry} $trim_delays {
-    puts $report [format "%-24s trimmed to %s" $group [[[lindex $entry 0] getMaster] getName]]
+    lassign $entry delay index
+    if {$index < 0} {
+        set net [[output_of $delay] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        incr removed
+        puts $report [format "%-24s trimmed by taking out its last delay buffer" $group]
+    } else {
+        puts $report [format "%-24s trimmed to %s" $group [lindex $trim_cells $index]]
+    }
 }
 detailed_placement
 set means [group_means]

@@ -6,16 +6,17 @@ export CTS_CLUSTER_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_INVERTER ?= sky130_fd_sc_hd__clkinv_16
 export CTS_GATE_GROUP_INVERTER ?= sky130_fd_sc_hd__clkinv_8
 export CTS_CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_4
-export CTS_DELAY_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
+export CTS_DELAY_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
 export CTS_CLUSTER_SIZE ?= 24
 export CTS_CLUSTER_DIAMETER ?= 80
 export CTS_FANOUT ?= 8
 export CTS_GATE_GROUP ?= 12
+export CTS_REPEAT_DISTANCE ?= 1500
 export CTS_BALANCE_PASSES ?= 16
 export CTS_BALANCE_STEP ?= 0.15
+# Weaker cells drive a group inverter's input over the 0.75 ns slew limit at ss.
 export CTS_TRIM_CELLS ?= sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
-    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkbuf_2
 export CTS_TRIM_ROUNDS ?= 6
 export CTS_TRIM_TOLERANCE ?= 0.04
 export MAX_UTILIZATION ?= 70
@@ -51,7 +52,7 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 CTS_KEY := $(call stage_key,flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC), \
     $(PLACE_KEY) $(CTS_CLOCKS) $(CTS_TRUNK_CLOCKS) $(CTS_TRUNK_BUFFER) $(CTS_CLUSTER_BUFFER) $(CTS_INVERTER) $(CTS_GATE_GROUP_INVERTER) $(CTS_CLOCK_GATE) \
     $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) \
-    $(CTS_CLUSTER_DIAMETER) $(CTS_FANOUT) $(CTS_GATE_GROUP) $(CTS_BALANCE_PASSES) $(CTS_BALANCE_STEP) \
+    $(CTS_CLUSTER_DIAMETER) $(CTS_FANOUT) $(CTS_GATE_GROUP) $(CTS_REPEAT_DISTANCE) $(CTS_BALANCE_PASSES) $(CTS_BALANCE_STEP) \
     $(CTS_TRIM_CELLS) $(CTS_TRIM_ROUNDS) $(CTS_TRIM_TOLERANCE) \
     $(MAX_UTILIZATION) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC),$(CTS_KEY) \
