@@ -31,6 +31,20 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/congestion_repair_design.rpt
 
+# antennas, against the SRAM pins' gate area too
+# Congestion is allowed here as in the global route; without it each round of diodes ran the
+# router's iterations again over the nets that it touched. The diodes load their nets, so slew
+# is repaired once more after them.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repair_antennas.rpt
+
+# setup, then hold, last, so that no later repair speeds up a path that hold repair padded
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 set existing {}
@@ -51,18 +65,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/congestion_repair_timing.rpt
 
-# antennas, against the SRAM pins' gate area too
-# Congestion is allowed here as in the global route; without it each round of diodes ran the
-# router's iterations again over the nets that it touched. The diodes load their nets, so slew
-# is repaired once more after them, and the nets of any new buffer get their own diodes.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/congestion_repair_antennas.rpt
+# diodes for the nets of the new buffers
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
     -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 check_antennas -report_file $build/reports/global_route_antennas.txt

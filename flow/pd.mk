@@ -224,6 +224,7 @@ signoff: $(FLU_BUILD)/10_views.stamp
 	@failed=""; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
+	$(MAKE) --no-print-directory hold-analysis || failed="$$failed hold-analysis"; \
 	$(MAKE) --no-print-directory utilization-report || failed="$$failed utilization-report"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FLU_BUILD)/final.odb || failed="$$failed scan-sim"; \
