@@ -27,6 +27,11 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-20-eco-trials.rst`_               ECO         +0.001 (estimate)    not timed   not timed   not run     not run     not read
 `2026-12-20-eco-repair.rst`_               routed      -0.698 (clk_pat)     -1.114      +0.014 ff   not run     0           735,606
 `2026-12-20-inverter-clock-trial.rst`_     clock tree  +0.012 (clk_pat)     not read    +0.050 ff   not run     not run     not read
+`2026-12-21-views-readback.rst`_           views       -0.698 (clk_pat)     not read    +0.014 ff   not run     not run     not read
+`2026-12-21-closure-pass.rst`_             placement   -1.337 (hclk)        -1.337      not timed   not run     not run     664,253
+`2026-12-21-closure-pass.rst`_             placement   +0.109 (clk_pat)     0.000       not timed   not run     not run     661,847
+`2026-12-21-closure-pass.rst`_             clock tree  +0.224 (not split)   0.000       +0.051 ff   not run     not run     not read
+`2026-12-21-closure-pass.rst`_             global rt.  +0.21 (not split)    0.00        +0.05       0           not run     not read
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -42,6 +47,8 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-20-eco-trials.rst: 2026-12-20-eco-trials.rst
 .. _2026-12-20-eco-repair.rst: 2026-12-20-eco-repair.rst
 .. _2026-12-20-inverter-clock-trial.rst: 2026-12-20-inverter-clock-trial.rst
+.. _2026-12-21-views-readback.rst: 2026-12-21-views-readback.rst
+.. _2026-12-21-closure-pass.rst: 2026-12-21-closure-pass.rst
 
 ``signoff.csv`` holds the figures of the recorded sign-off run, written by
 ``signoff run signoff/flu.toml --record``; later runs' record check compares with it.
@@ -52,8 +59,9 @@ filler:
 .. image:: flu_routed.png
    :width: 600
 
-The placed layout of the same run, from ``make flow-image``, shows the ten macros and the logic
-placed around them, without taps and the power grid:
+The placed layout of the closure pass, from ``make flow-image``, shows the ten macros, the logic
+placed around them and the seeded block of output-stage flops west of the record macros, without
+taps and the power grid:
 
 .. image:: flu_placed.png
    :width: 600

@@ -1,0 +1,129 @@
+Closure pass: record path, AHB read data, SRAM pins and clock trees
+===================================================================
+
+The first full pass (`2026-12-20-eco-repair.rst`_, commit ``72ca749``) ended SIGNOFF OPEN with
+setup at ss on the record path and on three AHB read-data outputs, 693 slew and 5 capacitance
+misses, two antenna nets at SRAM address inputs and the clock report's insertion and skew. This
+pass changes the RTL of the record path and the AHB read data, adds SRAM pin buffers, slew
+margins and earlier antenna repair to the flow, and reworks the clock trees. The flow was run
+from synthesis on 8 threads at the freeze outline.
+
+.. _2026-12-20-eco-repair.rst: 2026-12-20-eco-repair.rst
+
+Record path
+-----------
+
+The sign-off run's worst path::
+
+    -0.698 ns  u_arbiter.write_valid -> g_site[3].u_fifo.valid (4 of 27,196 endpoints)
+
+It left a FIFO (valid and head), passed the grant logic and the buffer-space term, and returned
+to the FIFO as pop in the same cycle, crossing the record band twice. Each FIFO now moves its
+oldest record into a two-entry output stage beside the arbiter against two credits, a grant
+returns a credit, and drops are classified into a register before they are counted. At
+placement, with ideal clocks, the worst clk_pat path is local to the arbiter::
+
+    +0.109 ns  u_arbiter.write_valid -> u_arbiter.write_record[40]
+
+AHB read data
+-------------
+
+The read multiplexer first moved into the address phase, loaded into ``read_data_q`` at its end.
+At placement that missed setup::
+
+    -1.337 ns  ahb_haddr[7] (input, 9.0 ns budget) -> u_regs.read_data_q[3]
+
+The readable registers lie across the die, and about 6 ns of the path are wire buffers. Every
+read now takes one wait state, in which the multiplexer runs from the registered index, and the
+port is driven from ``read_data_q``. hclk then has +3.800 ns at placement.
+
+Placement
+---------
+
+Synthesis gives 34,664 cells and 13,499 flops. Utilization at global placement is 46.29% at the
+freeze outline (floorplan check). The flops of the five output stages and of the arbiter (689)
+are seeded west of the record macros and held during global placement. The placer's region
+support was tried first and stopped with GPL-0305 (diverged) in both exclusive and inclusive
+mode, since it counted 74,356 um² of fixed area inside a 64,000 um² region.
+
+513 SRAM inputs and outputs with a far driver or load got a ``buf_4`` beside the pin. With 20%
+slew and capacitance margins, repair found 6,472 slew and 636 capacitance violations at the
+placement estimate and inserted 7,897 buffers. The placed netlist has 43,974 cells
+(661,847 um², utilization 48.32%).
+
+Clock trees
+-----------
+
+The tree takes the inverter root and feeds of `2026-12-20-inverter-clock-trial.rst`_, gives
+clk_drain a trunk of its own, balances with ``clkbuf_4`` and trims the last delay buffer of each
+branch. Each estimate below is the clock report with placement parasitics at ss on ``6_cts.odb``.
+
+.. _2026-12-20-inverter-clock-trial.rst: 2026-12-20-inverter-clock-trial.rst
+
+==================  ======================  ======================  ==========================
+Clock               First pass, routed      Closure, placement est.  Limit (plan target)
+==================  ======================  ======================  ==========================
+clk_pat insertion   3.959 ns                3.408 ns                3.5 ns (3.2 ns)
+clk_pat skew        0.771 ns                0.529 ns                0.6 ns (0.4 ns)
+clk_drain           4.000 ns, 0.535 ns      3.231 ns, 0.233 ns      4.0 ns, 0.6 ns
+hclk                4.012 ns, 0.186 ns      3.280 ns, 0.249 ns      4.0 ns, 0.6 ns
+slew at tt          124 ps                  132 ps                  150 ps
+==================  ======================  ======================  ==========================
+
+After the tree and its repair, setup at ss is +0.224 ns and hold +0.112 ns at ss and +0.051 ns at
+ff; shift hold is +0.183 ns at ss and +0.051 ns at ff (16 and 264 hold cells).
+
+clk_pat misses the plan's placement targets. The latest branch before balancing is a FIFO clock
+gate group (3.296 ns), and after the trim the branch means lie between 3.170 and 3.379 ns. The
+rest of the skew lies inside the gated groups: ``g_site[1].u_fifo.g_entry[21]`` arrives at
+2.878 ns, 0.4 ns before its group's mean, because gated entries differ by one cluster level.
+Balancing each gated entry as a branch of its own is the next change to the tree.
+
+A first trim list with ``clkbuf_1`` and delay cells left clock pins at 0.80 to 0.82 ns of slew
+at ss after global routing, and a clk_drain tap on the east edge drove one branch 2.26 mm west
+at 0.78 ns. The trim now stays between ``clkbuf_2`` and ``clkbuf_16``, and a branch more than
+1.5 mm from its tap gets a repeater.
+
+Global route
+------------
+
+The global route left no overflow (17.24% of the resources used, met1 21.3%, met5 5.9%). The
+incremental routes after repair left four gcells in the column channel one track over
+(``reports/congestion.rpt``), which the detailed route must clear. Repair then ran in this
+order: slew and capacitance with the 20% margins (603 slew and 12 capacitance violations, 218
+buffers), antenna repair in five iterations (1,176 jumpers and 1,791 diodes in the first, 3,009
+diodes in all), slew again over the diodes (113 violations, 10 buffers), setup and hold last (80
+hold buffers), and diodes for the new nets (31). In the first order of this pass, with hold
+before the second slew repair, slew repair sped up SRAM address paths that hold repair had
+padded, and hold at ff read::
+
+    -0.10 ns  g_tile[2].u_tile.e2_addr[6] -> g_tile[2].u_tile.u_ram.u_sram/addr1[6]
+
+With hold last the stage ends with::
+
+    worst slack max 0.21
+    worst slack min 0.05
+    ANT-0002 Found 0 net violations.
+
+The slack is at ss and ff together on global-route parasitics, hold including the flow's extra
+0.1 ns at the SRAM inputs. The detailed route was started on this database: setup at ss was
++0.224 ns after the tree and +0.21 ns here, hold met, no overflow.
+
+16 pins remain over the 0.75 ns slew limit at ss. Two are a signal net behind a hold buffer
+(``_33231_/Y`` to ``wire1331``, 1.16 ns) and four another (0.80 ns), which the ECO stage's slew
+repair on extracted parasitics can reach. The other ten lie on two clock nets
+(``clk_pat_register23_690`` at 0.87 to 0.91 ns and ``clk_pat_leaf12_210`` at 0.92 ns). Their
+sinks sit in the column channel, the placement estimate gave them 0.24 and 0.33 ns, and their
+global-route guides detour around the macros (about 4 mm of guides for a net of 0.4 mm
+half-perimeter). Repair leaves clock nets alone. A step that gave each such driver a twin on
+the same input, taking the far half of its loads, was tried in this stage: its incremental
+route crashed detailed placement (signal 11 in ``grt::GlobalRouter::addDirtyNet``) when the
+twins were made before ``global_route -start_incremental``, and made setup repair stop with
+``EST-0104 inconsistent parasitics state`` when made after it. It was taken out, and the two
+nets stay open for the tree itself to fix.
+
+Not checked
+-----------
+
+Every figure before the detailed route rests on placement or global-route parasitics and on the
+typical-only SRAM view, and is an estimate.
