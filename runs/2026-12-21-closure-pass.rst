@@ -60,15 +60,15 @@ branch. Each estimate below is the clock report with placement parasitics at ss 
 
 .. _2026-12-20-inverter-clock-trial.rst: 2026-12-20-inverter-clock-trial.rst
 
-==================  ======================  ======================  ==========================
-Clock               First pass, routed      Closure, placement est.  Limit (plan target)
-==================  ======================  ======================  ==========================
-clk_pat insertion   3.959 ns                3.408 ns                3.5 ns (3.2 ns)
-clk_pat skew        0.771 ns                0.529 ns                0.6 ns (0.4 ns)
-clk_drain           4.000 ns, 0.535 ns      3.231 ns, 0.233 ns      4.0 ns, 0.6 ns
-hclk                4.012 ns, 0.186 ns      3.280 ns, 0.249 ns      4.0 ns, 0.6 ns
-slew at tt          124 ps                  132 ps                  150 ps
-==================  ======================  ======================  ==========================
+==================  ====================  =========================  =======================
+Clock               First pass, routed    Closure, placement (est.)  Limit (plan target)
+==================  ====================  =========================  =======================
+clk_pat insertion   3.959 ns              3.408 ns                   3.5 ns (3.2 ns)
+clk_pat skew        0.771 ns              0.529 ns                   0.6 ns (0.4 ns)
+clk_drain           4.000 ns, 0.535 ns    3.231 ns, 0.233 ns         4.0 ns, 0.6 ns
+hclk                4.012 ns, 0.186 ns    3.280 ns, 0.249 ns         4.0 ns, 0.6 ns
+slew at tt          124 ps                132 ps                     150 ps
+==================  ====================  =========================  =======================
 
 After the tree and its repair, setup at ss is +0.224 ns and hold +0.112 ns at ss and +0.051 ns at
 ff; shift hold is +0.183 ns at ss and +0.051 ns at ff (16 and 264 hold cells).
@@ -77,7 +77,29 @@ clk_pat misses the plan's placement targets. The latest branch before balancing 
 gate group (3.296 ns), and after the trim the branch means lie between 3.170 and 3.379 ns. The
 rest of the skew lies inside the gated groups: ``g_site[1].u_fifo.g_entry[21]`` arrives at
 2.878 ns, 0.4 ns before its group's mean, because gated entries differ by one cluster level.
-Balancing each gated entry as a branch of its own is the next change to the tree.
+Balancing each gated entry as a branch of its own was tried on the first closure placement (the
+netlist before the AHB wait state, 4 threads, stopped after the trim, not committed): each gated
+root joined the balance as a branch, and the target stayed the latest ungated branch
+(3.295 ns). The gated entries then no longer set the skew, but the tile leaves did::
+
+    clk_pat  earliest 2.872 ns at g_tile[6].u_tile.e4_fail[17]
+             latest   3.471 ns at g_tile[1].u_tile.e2_addr[7]
+    PASS clk_pat insertion 3.471 ns, PASS clk_pat skew 0.598 ns
+
+against 3.533 and 0.619 ns for the same placement with the earlier tree. A tile leaf spans
+about 1 mm around its macro, and its inner level drives 0.42 pF with a 0.63 ns edge at ss
+(``clk_pat_leaf14_253`` on that placement), so the leaves need a level held to a diameter
+before the gated entries pay off.
+
+Holding every level above the clusters to 400 um as well, on top of the entry balancing (same
+placement, not committed), added levels across the tree and made it much worse::
+
+    FAIL clk_pat insertion 4.356 ns, FAIL clk_pat skew 0.945 ns
+    FAIL clk_drain insertion 4.052 ns, FAIL hclk insertion 4.104 ns
+
+The first form of that trial never ended: where no two clusters lay within the diameter the loop
+built new levels without merging, and it was stopped at 15 GB. A diameter for the leaves' inner
+level alone remains untried.
 
 A first trim list with ``clkbuf_1`` and delay cells left clock pins at 0.80 to 0.82 ns of slew
 at ss after global routing, and a clk_drain tap on the east edge drove one branch 2.26 mm west
@@ -108,6 +130,10 @@ With hold last the stage ends with::
 The slack is at ss and ff together on global-route parasitics, hold including the flow's extra
 0.1 ns at the SRAM inputs. The detailed route was started on this database: setup at ss was
 +0.224 ns after the tree and +0.21 ns here, hold met, no overflow.
+
+After hold repair the tile merge loop keeps its setup slack at ss on global-route parasitics:
++1.174 ns into the write registers (``g_tile[5].u_tile.write1_word[5]``) and +0.133 ns into the
+macro's ``din0`` (``g_tile[5]``, an estimate on the typical-only SRAM view with its 10% derate).
 
 16 pins remain over the 0.75 ns slew limit at ss. Two are a signal net behind a hold buffer
 (``_33231_/Y`` to ``wire1331``, 1.16 ns) and four another (0.80 ns), which the ECO stage's slew
