@@ -35,9 +35,19 @@ detailed_route \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -verbose 1
 
+write_db $build/7_1_route.odb
+
 # Diodes added after detailed routing need another routing pass each.
+# The global router inside antenna repair stopped with GRT-0183 (heap underflow) on a net next to
+# the trunks while they kept their rule, so the rule is taken off the routed trunks first; their
+# wires keep the double width and spacing that the detailed route gave them.
 set round 0
 while {[check_antennas -report_file $build/reports/route_antennas.txt] && $round < 3} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
     global_connect
     detailed_route \
