@@ -148,8 +148,41 @@ twins were made before ``global_route -start_incremental``, and made setup repai
 ``EST-0104 inconsistent parasitics state`` when made after it. It was taken out, and the two
 nets stay open for the tree itself to fix.
 
+Detailed route
+--------------
+
+The first detailed route of this database ended clean in about an hour (48,494 violations after
+the first iteration, 0 at the end)::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 195 net violations.
+
+The antenna check after it found 195 nets over the side-area rule, 109 on met3, 73 on met1, 31 on
+met2 and 16 on met4, almost all at standard-cell inputs. The global route had judged every net
+clean with its 30% margin, so the detailed router's wiring differs from the guides more than that
+margin allows. The first antenna round inserted 954 diodes, and the global router inside it then
+stopped::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_pat_trunk2_east
+    [ERROR GRT-0183] Net net7921: heap underflow during 3D maze routing.
+
+The stage had written nothing, so the hour was lost. It now saves ``7_1_route.odb`` after the
+detailed route and takes the non-default rule off the routed trunks before each antenna round,
+and it was started again on the same global route. The detailed route repeated exactly (48,494
+violations after the first iteration, 0 at the end, in 60 minutes) and was saved. The first
+antenna round then ran through: 954 diodes, a detailed route back to 0 violations, and 27 nets
+left over the rule::
+
+    [INFO ANT-0002] Found 27 net violations.
+    [INFO GRT-0015] Inserted 249 diodes.
+
+The second round was running when this record was written, so the stage's end, the ECO stage
+and everything after it are not part of this record.
+
 Not checked
 -----------
 
 Every figure before the detailed route rests on placement or global-route parasitics and on the
-typical-only SRAM view, and is an estimate.
+typical-only SRAM view, and is an estimate. Nothing of this pass was extracted, and no sign-off
+run, clock report, hold report, hold analysis, view read-back, scan simulation or gate-level
+simulation was run on it. The items of ``signoff/pending`` keep the first pass's figures.

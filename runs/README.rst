@@ -32,6 +32,7 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-21-closure-pass.rst`_             placement   +0.109 (clk_pat)     0.000       not timed   not run     not run     661,847
 `2026-12-21-closure-pass.rst`_             clock tree  +0.224 (not split)   0.000       +0.051 ff   not run     not run     not read
 `2026-12-21-closure-pass.rst`_             global rt.  +0.21 (not split)    0.00        +0.05       0           not run     not read
+`2026-12-21-closure-pass.rst`_             det. route  not timed            not timed   not timed   0           0 (router)  not read
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst

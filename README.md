@@ -18,8 +18,10 @@ open. Hold in both modes at every corner and the port skew bars pass there.
 
 The closure pass (runs/2026-12-21-closure-pass.rst) changes the causes of those misses: the RTL
 of the record path and of the AHB read data, SRAM pin buffers, slew margins and antenna repair
-before the detailed route, and the clock trees. Its layout has been taken through global routing;
-it has not yet been routed in detail or signed off, so every figure of it below is an estimate.
+before the detailed route, and the clock trees. Its layout has been routed in detail without a
+router violation, and the route stage's antenna rounds (195 nets, then 27) had not ended when
+this was written. It has not been extracted or signed off, so every figure of it below is an
+estimate.
 The items stay in `signoff/pending` with the first pass's figures until a sign-off run of the new
 layout replaces them.
 
@@ -50,15 +52,15 @@ estimates too.
 | utilization at global placement | 46% | closure: 46.29% at the freeze outline; first pass: 46.05% | floorplan check, utilization report |
 | utilization in the final layout | about 48% | 49.37% | utilization report |
 | outline | 1.2:1, wide to tall | die 2,921.0 x 2,439.84 um (7.127 mm2), core 2,900.76 x 2,418.08 um | sign-off run |
-| setup at ss, func | at least 0 | -0.698 ns (4 endpoints, arbiter into FIFO valid); output setup -0.175 ns (3 AHB read-data ports) | sign-off run |
+| setup at ss, func | at least 0 | -0.698 ns (4 endpoints, arbiter into FIFO valid); output setup -0.175 ns (3 AHB read-data ports); closure: +0.224 ns after the tree, +0.21 ns at global route | sign-off run, flow reports |
 | hold at ss, tt, ff, both modes | at least 0 | sign-off: +0.014 ns at ff, +0.060 ns at tt, +0.320 ns at ss, in both modes; own report at tt: func +0.065 ns, shift +0.065 ns | sign-off run, hold report |
 | hold-fix cells | at most 8% of standard-cell area | 942 cells, 1.27% | hold report |
 | clk_pat insertion, skew at ss | 3.5 ns, 0.6 ns | 3.959 ns, 0.771 ns; closure at placement: 3.408 ns, 0.529 ns | clock report |
 | clk_drain insertion, skew at ss | 4.0 ns, 0.6 ns | 4.000 ns (over the limit by less than 0.5 ps), 0.535 ns; closure at placement: 3.231 ns, 0.233 ns | clock report |
 | hclk insertion, skew at ss | 4.0 ns, 0.6 ns | 4.012 ns, 0.186 ns, port skew passes at every corner in the sign-off run; closure at placement: 3.280 ns, 0.249 ns | clock report, sign-off run |
 | clock slew at register and macro clock pins, tt | 150 ps | 124 ps, no pin over | clock report |
-| routing layers | signals met1 to met5 | routed clean on met1 to met5 (no router violation, drc and lvs pass); 2 nets break an antenna rule | sign-off run |
-| slew and capacitance | Liberty's and the SDC's limits | 693 pins over 0.75 ns at ss (the clk_drain root net and antenna diodes on long nets), 5 pins over their capacitance limit | sign-off run |
+| routing layers | signals met1 to met5 | routed clean on met1 to met5 (no router violation, drc and lvs pass); 2 nets break an antenna rule; closure: no router violation, 0 antenna nets at global route, 195 after the detailed route and 27 after the first antenna round | sign-off run, route log |
+| slew and capacitance | Liberty's and the SDC's limits | 693 pins over 0.75 ns at ss (the clk_drain root net and antenna diodes on long nets), 5 pins over their capacitance limit; closure at global route: 16 pins over 0.75 ns, 10 of them on two clock nets | sign-off run, global route report |
 | static IR drop | 3% per rail | 0.47% (estimate) | sign-off run |
 | power at ss | | 138.1 mW on the workload (estimate) | sign-off run |
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off run |
