@@ -1,7 +1,11 @@
 set build $::env(FLU_BUILD)
 set mode $::env(ECO_MODE)
-# The stage runs one session for each mode. The first repairs and legalizes only; the last also
-# routes every net that changed since the routed database, so that the detailed router runs once.
+# The stage runs one session for each mode, and each session routes the nets that it changed
+# before the next one times them. On the closure layout the shift session timed the functional
+# session's unrouted nets on estimates, placed no hold buffer there (RSZ-0064), and sign-off then
+# found 13 scan-data hold misses at ff; with each session routing its own changes a trial from
+# the same routed database ended at +0.052 ns. ECO_FIRST=1 makes a session save the places and
+# connections of its input, against which it finds what it changed.
 set first $::env(ECO_FIRST)
 set route $::env(ECO_ROUTE)
 
@@ -240,9 +244,11 @@ foreach inst $locked {
 }
 
 # Wires of every net whose pins changed, moved or were resized are removed, and so are the wires
-# of the cells beside them in their row: the first ECO's detailed route stopped with DRT-1231 on
-# a pin next to a resized cell, whose old wire then had no access point. Every session removes
-# them, so that no stale wire is extracted; the last session routes them.
+# of the signal nets of the cells beside them in their row: the first ECO's detailed route stopped
+# with DRT-1231 on a pin next to a resized cell, whose old wire then had no access point. A clock
+# net keeps its wires unless one of its own cells changed, since its new route can take a
+# detour that its latency then carries (the router names any pin that it can't reach, and
+# route_changed routes that net again).
 set moved {}
 set rows {}
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -262,7 +268,7 @@ foreach name [dict keys $moved] {
     foreach entry [dict get $rows [$box yMin]] {
         lassign $entry x_min x_max other
         if {$x_max >= [$box xMin] - $margin && $x_min <= [$box xMax] + $margin && ![dict exists $moved $other]} {
-            dict set moved $other 1
+            dict set moved $other beside
             incr neighbours
         }
     }
@@ -275,8 +281,10 @@ foreach net [$block getNets] {
     set name [$net getName]
     set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
     if {!$changed} {
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
         foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $moved $inst_name] && !($clock && [dict get $moved $inst_name] eq "beside")} {
                 set changed 1
                 break
             }
@@ -298,6 +306,13 @@ if {$route} {
     route_changed $build/reports/eco_drc.rpt
     set round 0
     while {[check_antennas -report_file $build/reports/eco_antennas.txt] && $round < 3} {
+        # as in the route stage: the global router inside antenna repair stopped with GRT-0183
+        # next to trunks that kept their non-default rule
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+            }
+        }
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
         global_connect
         route_changed $build/reports/eco_drc.rpt

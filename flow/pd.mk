@@ -94,12 +94,12 @@ $(FLU_BUILD)/7_1_route.stamp: FORCE $(FLU_BUILD)/7_global_route.stamp
 $(FLU_BUILD)/7_route.stamp: FORCE $(FLU_BUILD)/7_1_route.stamp
 	$(call run_stage,$@,$(ROUTE_KEY),$(OPENROAD) flow/route_antennas.tcl)
 
-# The functional mode first, with slew, skew, setup and hold, then hold in the shift mode, whose
-# session routes every net that the two changed.
+# The functional mode first, with slew, skew, setup and hold, then hold in the shift mode. Each
+# session routes the nets that it changed, so that the next one times routed wires.
 $(FLU_BUILD)/8_eco.stamp: FORCE $(FLU_BUILD)/7_route.stamp
 	$(call run_stage,$@,$(ECO_KEY),{ \
-	    ECO_MODE=func ECO_FIRST=1 ECO_ROUTE=0 ECO_INPUT=7_route ECO_OUTPUT=8_1_eco $(OPENROAD) flow/eco.tcl && \
-	    ECO_MODE=shift ECO_FIRST=0 ECO_ROUTE=1 ECO_INPUT=8_1_eco ECO_OUTPUT=8_eco $(OPENROAD) flow/eco.tcl; })
+	    ECO_MODE=func ECO_FIRST=1 ECO_ROUTE=1 ECO_INPUT=7_route ECO_OUTPUT=8_1_eco $(OPENROAD) flow/eco.tcl && \
+	    ECO_MODE=shift ECO_FIRST=1 ECO_ROUTE=1 ECO_INPUT=8_1_eco ECO_OUTPUT=8_eco $(OPENROAD) flow/eco.tcl; })
 
 # a second diode at each pin that still breaks an antenna rule
 $(FLU_BUILD)/8_antenna.stamp: FORCE $(FLU_BUILD)/8_eco.stamp
@@ -222,17 +222,23 @@ utilization-report-bad: $(FLU_BUILD)/9_finish.stamp
 	@echo "the utilization report failed on the bad layout, as it must"
 
 # Everything is rebuilt first. Every check then runs, and the target fails at the end if any
-# of them failed. SIGNOFF OPEN exits 0, so the items on the pending list do not fail it.
+# of them failed. SIGNOFF OPEN exits 0, so the items on the pending list do not fail it. The
+# sign-off run reads the synthesis netlist, the final database and the GDS only, so it runs
+# beside the views and the own reports; its log is printed when all have ended.
 SIGNOFF_OUT := build/signoff/flu
+SIGNOFF_LOG := $(FLU_BUILD)/logs/signoff_run.log
 
-signoff: $(FLU_BUILD)/10_views.stamp
-	@failed=""; \
+signoff: $(FLU_BUILD)/9_finish.stamp
+	@failed=""; rm -f $(SIGNOFF_LOG).status; \
+	{ signoff run signoff/flu.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } & \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
 	$(MAKE) --no-print-directory hold-analysis || failed="$$failed hold-analysis"; \
 	$(MAKE) --no-print-directory utilization-report || failed="$$failed utilization-report"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FLU_BUILD)/final.odb || failed="$$failed scan-sim"; \
-	signoff run signoff/flu.toml -j 8 --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	wait; cat $(SIGNOFF_LOG); \
+	[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "all sign-off checks and reports passed or are pending"
