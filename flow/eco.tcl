@@ -9,7 +9,18 @@ set mode $::env(ECO_MODE)
 set first $::env(ECO_FIRST)
 set route $::env(ECO_ROUTE)
 
-source flow/corners.tcl
+# The ECO times the typical corner as well as ss and ff. Sign-off and the hold report judge hold
+# at tt too, and on the routed closure layout the scan-data paths between the site FIFOs that
+# the shift session repaired to +0.052 ns at ff read -0.010 ns at tt: their capture clocks are
+# later than their launch clocks by more at tt than at ff.
+define_corners ss tt ff
+foreach {corner lib} [list ss $::env(LIB_SS) tt $::env(LIB_TT) ff $::env(LIB_FF)] {
+    read_liberty -corner $corner $lib
+    # the SRAMs have a typical view only, used at every corner with the SDC's derate
+    foreach sram $::env(SRAM_LIBS) {
+        read_liberty -corner $corner $sram
+    }
+}
 read_db $build/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 source flow/net_names.tcl
@@ -28,11 +39,11 @@ if {!$::env(ECO_REPAIR)} {
     exit
 }
 
-# parasitics from the routed layout, slow rules at ss and fast rules at ff
+# parasitics from the routed layout, slow rules at ss, nominal at tt and fast at ff
 set spef $build/reports/eco_$mode
-exec env EXTRACT_ODB=$input EXTRACT_CORNERS=[list ss max ff min] EXTRACT_PREFIX=$spef \
+exec env EXTRACT_ODB=$input EXTRACT_CORNERS=[list ss max tt nom ff min] EXTRACT_PREFIX=$spef \
     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     read_spef -corner $corner ${spef}_$corner.spef
 }
 

@@ -14,6 +14,7 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SS := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FF := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_TT := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(KIT)/$(m).lef)
 export SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(KIT)/$(m)_TT_1p8V_25C.lib)
 
