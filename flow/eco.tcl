@@ -39,6 +39,91 @@ if {!$::env(ECO_REPAIR)} {
     exit
 }
 
+# Detailed route of the changed nets. When the router stops on a pin without an access point
+# (DRT-1231), the wires of that pin's net are removed too and the route runs again.
+proc route_changed {report} {
+    for {set try 0} {$try < 6} {incr try} {
+        if {![catch {tee -variable output [list detailed_route -output_drc $report \
+                -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]} error]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![llength $pins]} {
+            error $error
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin, which is not in the database"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "DRT-1231 on $pin: the wires of [$net getName] are routed again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "the detailed route still stops on pins without access points"
+}
+
+# Nets open in extraction, routed again before anything is timed
+# The detailed route can leave a net whose connectivity check passes but which extraction finds
+# open. On the closure layout clk_pat_trunk2_east_gate_net, a double-width clock trunk, was
+# open in the routed database: the ECO timed its subtree without the trunk's wire, hold repair
+# padded paths against that clock, the antenna stage then routed the net again, and 22 scan-data
+# endpoints of the g_site[0] FIFO ended at ff with real hold violations (-0.054 ns). Each such
+# net loses its non-default rule and is routed again here, and the result is checked once more.
+proc open_nets {odb log} {
+    exec env OPEN_NETS_ODB=$odb openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+        flow/open_nets.tcl > $log 2>@ stderr
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^open nets: (\d+)} $text -> count]} {
+        error "no open-net count in $log"
+    }
+    set names [regexp -all -inline -line {^open net (\S+)$} $text]
+    set found {}
+    foreach {line name} $names {
+        lappend found $name
+    }
+    if {[llength $found] != $count} {
+        error "$log counts $count open nets and names [llength $found]"
+    }
+    return $found
+}
+set open [open_nets $input $build/logs/eco_open_nets_$mode.log]
+puts "nets open in extraction before the ECO: [llength $open] $open"
+if {[llength $open]} {
+    global_route -allow_congestion
+    global_route -start_incremental
+    foreach name $open {
+        set net [$block findNet $name]
+        $net setNonDefaultRule NULL
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    global_connect
+    route_changed $build/reports/eco_drc.rpt
+    set input $build/$::env(ECO_INPUT)_reopened.odb
+    write_db $input
+    set still [open_nets $input $build/logs/eco_open_nets_${mode}_after.log]
+    if {[llength $still]} {
+        error "nets still open in extraction after their new route: $still"
+    }
+}
+# The trunks keep the double-width wires that the route stage gave them, but no longer their
+# rule, so that no later stage routes them again after hold repair: the antenna stage routes
+# every net that still carries a rule.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # parasitics from the routed layout, slow rules at ss, nominal at tt and fast at ff
 set spef $build/reports/eco_$mode
 exec env EXTRACT_ODB=$input EXTRACT_CORNERS=[list ss max tt nom ff min] EXTRACT_PREFIX=$spef \
@@ -67,33 +152,6 @@ set setup [expr {$mode eq "func" ? [sta::worst_slack_cmd max] : 0.0}]
 set hold [sta::worst_slack_cmd min]
 puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode [expr {1e9 * $setup}] [expr {1e9 * $hold}]]
 
-# Detailed route of the changed nets. When the router stops on a pin without an access point
-# (DRT-1231), the wires of that pin's net are removed too and the route runs again.
-proc route_changed {report} {
-    for {set try 0} {$try < 6} {incr try} {
-        if {![catch {tee -variable output [list detailed_route -output_drc $report \
-                -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]} error]} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![llength $pins]} {
-            error $error
-        }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names $pin, which is not in the database"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            puts "DRT-1231 on $pin: the wires of [$net getName] are routed again"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    error "the detailed route still stops on pins without access points"
-}
 
 # Places and connections of the routed database. The first session saves them and the later
 # ones read them back, so that the last session knows every cell and net that the stage changed.

@@ -59,7 +59,7 @@ GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/cor
     $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(GRT_ANTENNA_ITERATIONS) $(GRT_ANTENNA_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 DETAIL_ROUTE_KEY := $(call stage_key,flow/route.tcl flow/route_layers.tcl,$(GRT_KEY) $(DRT_END_ITERATION))
 ROUTE_KEY := $(call stage_key,flow/route_antennas.tcl flow/route_layers.tcl,$(DETAIL_ROUTE_KEY))
-ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR) \
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/open_nets.tcl flow/extract.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR) \
     $(ECO_SKEW_CLOCKS) $(ECO_SKEW_EARLY))
 ANTENNA_KEY := $(call stage_key,flow/antenna.tcl flow/antenna_route.sh flow/open_nets.tcl flow/extract.tcl flow/corners.tcl flow/route_layers.tcl,$(ECO_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt,$(ANTENNA_KEY) $(FILL_CELLS) \
