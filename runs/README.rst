@@ -36,6 +36,9 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-21-closure-routed.rst`_           det. route  -0.426 (clk_pat)     not read    -0.099 ff   not run     0 (router)  not read
 `2026-12-21-closure-routed.rst`_           routed      -0.715 (clk_pat)     -1.903      -0.037 ff   not run     0           758,405
 `2026-12-21-closure-routed.rst`_           ECO trial   -0.458 (not split)   not read    +0.052 ff   not run     0 (router)  not read
+`2026-12-21-closure-third.rst`_            routed      -0.469 (clk_pat)     not read    -0.070 ff   not run     0           not read
+`2026-12-21-closure-third.rst`_            global rt.  -0.00 (not split)    not read    -0.379      not read    not run     not read
+`2026-12-21-closure-third.rst`_            global rt.  -1.71 (not split)    -8.84       +0.034      not read    not run     not read
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -54,6 +57,7 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-21-views-readback.rst: 2026-12-21-views-readback.rst
 .. _2026-12-21-closure-pass.rst: 2026-12-21-closure-pass.rst
 .. _2026-12-21-closure-routed.rst: 2026-12-21-closure-routed.rst
+.. _2026-12-21-closure-third.rst: 2026-12-21-closure-third.rst
 
 ``signoff.csv`` holds the figures of the recorded sign-off run, written by
 ``signoff run signoff/flu.toml --record``; later runs' record check compares with it.
