@@ -214,8 +214,9 @@ Results on the routed layout
 ----------------------------
 
 The findings whose fix names the clock report, the scan check or the sign-off run were measured
-on the routed layout after its ECO and antenna stages, as the runs record *ECO repair of the
-routed layout* gives it, and first on the layout without them (runs record *First full pass*).
+on the release layout (runs record *Release 1.0: make signoff from a clean checkout*), after
+earlier measurements on the first routed layout (runs records *First full pass* and *ECO repair
+of the routed layout*).
 
 .. list-table::
    :header-rows: 1
@@ -224,21 +225,20 @@ routed layout* gives it, and first on the layout without them (runs record *Firs
    * - Case
      - Result
    * - 5
-     - Clock slew at tt holds at every register and macro clock pin (worst 0.124 ns, none of
-       13,359 pins over 0.150 ns), so the split tile leaves do what the fix intends. Insertion
-       misses at ss: clk_pat 3.959 ns against 3.5 ns, clk_drain 4.000 ns and hclk 4.012 ns
-       against 4.0 ns. Skew misses for clk_pat only (0.771 ns against 0.6 ns). Hold passes in both
-       modes at every corner in the sign-off run, at the SRAM inputs too; on the first routed
-       layout one FIFO entry had missed by 0.001 ns at ff. The misses are listed in
-       ``signoff/pending``.
+     - Clock slew at tt holds at every register and macro clock pin (worst 0.129 ns, none of
+       13,521 pins over 0.150 ns), so the split tile leaves do what the fix intends. Insertion
+       at ss: clk_pat 4.125 ns misses 3.5 ns; clk_drain 3.400 ns and hclk 3.264 ns meet 4.0 ns.
+       Skew misses for clk_pat only (1.278 ns against 0.6 ns), on clock nets that detour round
+       macro corners. Hold passes in both modes at every corner in the sign-off run (+0.033 ns at
+       ff), at the SRAM inputs too. The misses are listed in ``signoff/pending``.
    * - 6
-     - The CI floorplan check passes. The trunk runs down the column channel as planned, but the
-       single root buffer drives 0.6 pF of trunk, and clk_pat's insertion misses (case 5).
+     - The CI floorplan check passes. The trunk runs down the column channel as planned; the
+       root inverter drives 0.58 pF of trunk, and clk_pat's insertion misses (case 5).
    * - 7
      - Recovery and removal on the hclk domain pass in the sign-off run in both modes at every
        corner.
    * - 9
-     - Utilization is 46.05% at global placement and 49.37% in the final layout (utilization
+     - Utilization is 46.24% at global placement and 49.69% in the final layout (utilization
        report).
    * - 11
      - The CI scan check passes, the scan shift simulation of the routed netlist passes every

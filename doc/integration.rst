@@ -2,18 +2,17 @@ Katowice-FLU integration notes
 ==============================
 
 Katowice-FLU is delivered as one hard block, ``flu``, in sky130hd. It contains ten SRAM macros
-and about 52,000 placed cells on one supply domain, with signal pins on all four edges and its
+and about 51,900 placed cells on one supply domain, with signal pins on all four edges and its
 own power grid on met4 and met5. The die is 2,921.0 x 2,439.84 um. Behaviour at the ports and
 registers is given in the Katowice-FLU interface specification, and the floorplan and clocking
 in the Katowice-FLU implementation plan.
 
-The block is not signed off yet. Most figures below come from the first full pass, the routed
-database of commit 72ca749: those of the sign-off run were recorded in the ECO repair run, and
-those of the views and their read-back in the views read-back run, both on that database. The
-insertion delays come from the closure layout (commit daa908b, the closure pass's routed record),
-whose views were written and read back by the same scripts. Each figure names its run, so that
-it can be refreshed from the release run. Figures that rest on the
-typical-only SRAM view are estimates and are marked so.
+The block is not signed off; the README lists what is open. Unless a figure names another run,
+it comes from the release run, ``make signoff`` of commit 46892ed from a clean checkout (the runs
+record *Release 1.0: make signoff from a clean checkout*): its views stage, the views' read-back,
+its sign-off run and the own reports. Figures that name the first pass (commit 72ca749) were
+not measured again. Figures that rest on the typical-only SRAM view are estimates and are marked
+so.
 
 Hand-off views
 --------------
@@ -72,7 +71,8 @@ in the project's constraints (``constraints/``).
 Read-back
 ~~~~~~~~~
 
-The read-back of the first pass (views read-back run, commit 72ca749) passed every check.
+The read-back of the release run passed every check but one, a hold figure of the shift mode at
+ss (netlist, SPEF, SDC below), which is open in the README.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ The read-back of the first pass (views read-back run, commit 72ca749) passed eve
    * - layout
      - one top cell, outline against the abstract, no empty cell, placed cells per master against
        the netlist, pin labels inside the abstract's pins
-     - 504 cells, none empty, the netlist's 52,227 cells (10 macros among them) placed as
+     - 507 cells, none empty, the netlist's 51,935 cells (10 macros among them) placed as
        listed, 483 signal pins and both supplies labelled
    * - netlists
      - ports against the abstract, supply ports and cells of the second netlist
@@ -97,12 +97,13 @@ The read-back of the first pass (views read-back run, commit 72ca749) passed eve
    * - netlist, SPEF, SDC
      - every driver with a load annotated, plain SDC only, worst setup and hold slack and failing
        endpoints against the block's own timing, both modes, each corner
-     - setup and hold within 1.1 ps of the block's own (table below)
+     - equal to the block's own in five of the six mode and corner pairs; hold in shift at ss
+       5.6 ps below it, over the 3 ps tolerance (table below)
    * - Liberty
      - voltage and temperature of the corner, pins against the netlist, an arc for every timed
        port, setup and input hold slack at 425 ports against the netlist under the same
        constraints
-     - within 0.5 ps at every corner
+     - within 0.6 ps at every corner
 
 .. list-table:: Worst slack of the views in OpenSTA against the block's own (ns)
    :header-rows: 1
@@ -115,51 +116,54 @@ The read-back of the first pass (views read-back run, commit 72ca749) passed eve
      - Hold, own
      - Sign-off run
    * - func, ss
-     - -0.6978
-     - -0.6978
-     - 0.3201
-     - 0.3201
-     - -0.6978, 0.3201
+     - -0.4776
+     - -0.4776
+     - 0.3414
+     - 0.3414
+     - -0.4776, 0.3414
    * - func, tt
-     - 3.8834
-     - 3.8845
-     - 0.0600
-     - 0.0600
-     - 3.8845, 0.0600
+     - 3.5175
+     - 3.5175
+     - 0.1052
+     - 0.1052
+     - 3.5175, 0.1052
    * - func, ff
-     - 4.5630
-     - 4.5630
-     - 0.0137
-     - 0.0137
-     - 4.5630, 0.0137
+     - 4.2249
+     - 4.2249
+     - 0.0328
+     - 0.0328
+     - 4.2249, 0.0328
    * - shift, ss
-     - 5.9369
-     - 5.9369
-     - 0.3201
-     - 0.3201
-     - 5.9369, 0.3201
+     - 4.7796
+     - 4.7796
+     - 0.3254
+     - 0.3310
+     - 4.7796, 0.3310
    * - shift, tt
-     - 8.6573
-     - 8.6573
-     - 0.0600
-     - 0.0600
-     - 8.6573, 0.0600
+     - 7.9792
+     - 7.9792
+     - 0.1052
+     - 0.1052
+     - 7.9792, 0.1052
    * - shift, ff
-     - 9.9564
-     - 9.9564
-     - 0.0137
-     - 0.0137
-     - 9.9564, 0.0137
+     - 9.4619
+     - 9.4619
+     - 0.0328
+     - 0.0328
+     - 9.4619, 0.0328
 
 The block's own figures come from an OpenROAD session on the final database with the project's
-constraints, one corner a session as the sign-off run times it. The 1.1 ps at tt is the port
-paths' reference pin, which the hand-off SDC picks for all three corners and the single-corner
-session for tt alone.
+constraints, one corner a session as the sign-off run times it. The 5.6 ps in shift at ss is a
+port path, ``scan_in[4]`` into a FIFO entry's scan input, whose input delay counts from a
+reference register: the hand-off SDC keeps the one that suits all three corners, the
+single-corner session picks the one nearest the mean at ss alone. The slack stays positive.
 
 Note that the timing model has one clock-to-output delay per edge, the late one. At an output
 fed by paths of different length, hold read from the model is optimistic. On the first pass this
-is the case at ``ahb_hrdata`` and ``ahb_hresp``, where the model's hold slack exceeds the
-netlist's by up to 6.18 ns at ss, 3.23 ns at tt and 1.93 ns at ff (``ahb_hrdata[19]``). Hold at
+was the case at ``ahb_hrdata`` and ``ahb_hresp``, where the model's hold slack exceeded the
+netlist's by up to 6.18 ns at ss (``ahb_hrdata[19]``). In the release run, with ``ahb_hrdata``
+driven from a register, the largest difference is at ``ahb_hresp``: 0.229 ns at ss, 0.126 ns at
+tt and 0.080 ns at ff. Hold at
 these outputs must be timed with the netlist and SPEF, or taken from the block's constraints, in
 which the block meets an output hold requirement of 0.0 ns.
 
@@ -221,7 +225,7 @@ block's ``clk_pat`` insertion delay. ``clk_drain`` and ``hclk`` matter only agai
 fail-memory controller and the fabric.
 
 The table gives the insertion delay over every register and macro clock pin of each tree (the
-views stage of the closure layout, commit daa908b). Each sink counts with the midway between its
+views stage of the release run). Each sink counts with the midway between its
 early and late arrival, with the constraints' ``sky130_fd_sc_hd__buf_4`` driving the clock port.
 The mean is the reference of the port budgets. The Liberty views carry the earliest and latest
 arrival as their clock tree paths, measured from an undriven port, which on the first pass read
@@ -241,72 +245,71 @@ arrival as their clock tree paths, measured from an undriven port, which on the 
    * - ``clk_pat``
      - ss
      - 12,537
-     - 2.852
-     - 3.196
-     - 4.125
+     - 2.856
+     - 3.183
+     - 4.153
      - 3.5 (not met)
    * -
      - tt
      -
-     - 1.565
-     - 1.825
-     - 2.345
+     - 1.568
+     - 1.814
+     - 2.363
      -
    * -
      - ff
      -
-     - 1.050
-     - 1.234
-     - 1.545
+     - 1.055
+     - 1.227
+     - 1.556
      -
    * - ``clk_drain``
      - ss
      - 407
      - 2.952
-     - 3.059
-     - 3.394
+     - 3.061
+     - 3.401
      - 4.0 (met)
    * -
      - tt
      -
-     - 1.646
-     - 1.720
-     - 1.978
+     - 1.647
+     - 1.722
+     - 1.984
      -
    * -
      - ff
      -
      - 1.109
-     - 1.158
-     - 1.317
+     - 1.159
+     - 1.322
      -
    * - ``hclk``
      - ss
      - 577
-     - 2.912
-     - 3.100
-     - 3.259
+     - 2.910
+     - 3.102
+     - 3.267
      - 4.0 (met)
    * -
      - tt
      -
-     - 1.588
+     - 1.587
      - 1.744
-     - 1.839
+     - 1.844
      -
    * -
      - ff
      -
      - 1.051
      - 1.151
-     - 1.208
+     - 1.211
      - 
 
 The project's clock report on the same database reads the latest ``clk_pat`` arrival at ss as
-4.100 ns, because it extracts without the resistance of the cuts. The sign-off run's mean arrivals
-(3.196, 3.060 and 3.100 ns at ss) agree with the table within 1 ps. Four ``clk_pat`` branch nets
-that turn macro corners set the latest arrivals; the tree is to be rebuilt, so these figures
-will move.
+4.125 ns, because it extracts without the resistance of the cuts. The sign-off run's mean arrivals
+(3.183, 3.061 and 3.102 ns at ss) agree with the table within 1 ps. ``clk_pat`` branch nets
+that turn macro corners set the latest arrivals, and the 3.5 ns limit is not met.
 
 Scan shift
 ~~~~~~~~~~
@@ -314,7 +317,7 @@ Scan shift
 In shift mode the same 25 MHz test clock drives all three clock ports, and the shift constraints
 assume its edge at the three ports at the same time. The plan balances the three trees to one
 latency for this mode. On the first pass the mean arrival of hclk was 0.36 ns later than that of
-clk_pat at ss; on the closure layout it is 0.10 ns earlier (insertion table above). The block's
+clk_pat at ss; in the release layout it is 0.08 ns earlier (insertion table above). The block's
 shift timing includes the difference. The chains cross
 domains at two lockup latches (chain 0 from hclk to
 clk_drain, chain 1 from clk_drain to clk_pat), which give those hops about half a shift period.
@@ -323,7 +326,7 @@ The shift constraints time every path between two trees, the functional data int
 D pins included, because the kit's scan flops time D whatever the scan enable. A skew between two
 ports comes straight out of the hold slack of the paths towards the later port and out of the
 setup slack of the paths towards the earlier one. The table gives the smallest of these slacks at
-the three corners (views read-back run, commit 72ca749), so it is the skew that the top may add
+the three corners (views stage of the release run), so it is the skew that the top may add
 between two ports with the block's shift constraints still met. It includes the 50 ps hold
 uncertainty and the 5% derates.
 
@@ -336,23 +339,23 @@ uncertainty and the 5% derates.
      - Second port earlier by at most
      - Scan data alone (lockup hop)
    * - ``clk_pat``, ``clk_drain``
-     - 0.181 (ff)
-     - 0.103 (ff)
-     - later by 16.07, earlier by 20.45
+     - 0.228 (ff)
+     - 0.064 (ff)
+     - later by 16.72, earlier by 20.26
    * - ``clk_pat``, ``hclk``
-     - 0.190 (ff)
-     - 0.141 (ff)
+     - 0.160 (ff)
+     - 0.037 (ff)
      - no hop
    * - ``clk_drain``, ``hclk``
-     - 0.177 (ff)
-     - 0.183 (ff)
-     - later by 16.97, earlier by 20.20
+     - 0.171 (ff)
+     - 0.158 (ff)
+     - later by 17.28, earlier by 20.03
 
-The chip's test clock distribution must therefore keep the three ports within 0.10 ns of each
+The chip's test clock distribution must therefore keep the three ports within 0.037 ns of each
 other at ff for the block's shift constraints, although the scan data alone would allow about
-16 ns. The narrow figure is set by functional crossings into synchronizers and the configuration
-copy, which do not move data in shift mode. The binding pair is ``clk_pat`` arriving late after
-``clk_drain``, with a hold slack of 0.103 ns at ``u_record_buffer.u_read_pointer_sync``.
+16.7 ns. The narrow figures are set by paths between the domains that move no data in shift
+mode but are timed in it. The binding pair is ``clk_pat`` arriving late after ``hclk``: hold
+slack 0.037 ns at ff on paths from the hclk domain into the clk_pat domain.
 
 Port budgets
 ------------
@@ -417,8 +420,8 @@ drives 20 fF.
      - 0.0 ns
 
 In shift mode every functional port is timed to the test clock under the same 20 ns budget,
-although it carries no test data. On the first pass three ``ahb_hrdata`` outputs miss their
-budget by up to 0.175 ns at ss (ECO repair run, commit 72ca749).
+although it carries no test data. In the release run every port meets its budget in both modes
+(on the first pass three ``ahb_hrdata`` outputs had missed by up to 0.175 ns at ss).
 
 Resets and test mode
 --------------------
@@ -450,7 +453,7 @@ Each reset may be asserted alone, and the interface specification states what ea
 constraints hold them there by case analysis. In shift mode both are 1. ``test_mode`` bypasses the
 two reset synchronizers so that the reset ports reach their flops directly, and the reset ports
 must then be held high. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode
-of the block's constraints. The 16 chains (833 or 834 flops each) are traced in the final netlist
+of the block's constraints. The 16 chains (843 or 844 flops each) are traced in the final netlist
 from ``scan_in`` to ``scan_out``.
 
 Power
@@ -489,26 +492,26 @@ may be joined as well, but the figure does not count on them.
      - Value
      - Run
    * - Static drop, VDD
-     - 7.53 mV, 0.47% (estimate)
-     - ECO repair, 72ca749
+     - 7.72 mV, 0.48% (estimate)
+     - release run, 46892ed
    * - Static drop, VSS
-     - 7.43 mV, 0.46% (estimate)
-     - ECO repair, 72ca749
+     - 7.71 mV, 0.48% (estimate)
+     - release run, 46892ed
    * - Power on the workload
-     - 138.1 mW (estimate)
-     - ECO repair, 72ca749
+     - 141.5 mW (estimate)
+     - release run, 46892ed
    * - SRAM macros
      - 87.1 mW, of which 46.0 mW are the specification's per-macro figures and 41.1 mW the SRAM
        view's own
-     - ECO repair, 72ca749
+     - release run, 46892ed
    * - Clock network, registers, other logic
-     - 23.1, 19.3 and 8.6 mW
-     - ECO repair, 72ca749
+     - 23.7, 20.9 and 9.9 mW
+     - release run, 46892ed
    * - Leakage
-     - 0.60 mW
-     - ECO repair, 72ca749
+     - 0.62 mW
+     - release run, 46892ed
 
-The power comes from the testbench's sustained workload (172.6 us) on the final netlist at ss,
+The power comes from the testbench's sustained workload (173.8 us) on the final netlist at ss,
 with the extracted parasitics and 5 mW per bitmap macro and 3 mW per record macro added to the
 SRAM view's own power.
 
@@ -525,7 +528,7 @@ derate. These figures therefore rest on it and are estimates:
 
 * every path inside the block that starts or ends at an SRAM pin, in particular hold at the SRAM
   inputs at ff, for which the implementation plan keeps 100 ps of margin (section Budgets),
-* the power of the macros (41.1 mW of the 138.1 mW) and the static drop, which follows from the
+* the power of the macros (41.1 mW of the 141.5 mW) and the static drop, which follows from the
   power,
 * the SRAM clock pins' load in the insertion delay of ``clk_pat`` and ``clk_drain``.
 
@@ -537,26 +540,28 @@ Status
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 25 35
 
    * - Item
      - Limit
-     - First pass, commit 72ca749
+     - Release run, commit 46892ed
    * - Sign-off run, both modes, all corners
      - SIGNOFF PASS
-     - SIGNOFF OPEN (ECO repair run)
+     - SIGNOFF FAIL (slack, record; electrical open)
    * - Setup at ss, func
      - 0
-     - -0.698 ns (ECO repair run)
+     - -0.478 ns, 9 endpoints
    * - Hold, both modes, all corners
      - 0
-     - 0.014 ns at ff (ECO repair run)
+     - +0.033 ns at ff
    * - ``clk_pat`` insertion at ss
      - 3.5 ns
-     - 3.969 ns (views read-back run)
+     - 4.125 ns (clock report), 4.153 ns (views stage)
+   * - Pins over the slew limit
+     - none
+     - 94 at ss, 5 at tt
    * - Views read back
      - every check
-     - passed (views read-back run)
+     - all but one (hold in shift at ss, 5.6 ps off)
 
-The release run will replace these figures. The items that stay open at that point are listed in
-the README.
+The README lists each open item with its cause.

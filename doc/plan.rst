@@ -834,6 +834,59 @@ ff and one at tt are negative under the allowance alone and met under the flat d
 are classed as met. SRAM inputs at ff keep +0.064 ns with the 100 ps margin (``g_tile[2]``
 ``csb1``, an estimate), and the two scan hops +0.292 and +0.276 ns into their latches.
 
+Results on the release layout of commit ``46892ed`` (runs record *Release 1.0: make signoff from
+a clean checkout*), from the ``make hold-analysis`` of its ``make signoff``:
+
+=============  =========  ==========  ============  ====  =========  =====  =========  ===============
+Mode, corner   Analysed   Within      Behind hold   Real  Pessimism  Met    Worst,     Worst,
+                          0.2 ns      cells                                 flat (ns)  allowance (ns)
+=============  =========  ==========  ============  ====  =========  =====  =========  ===============
+func, ff       8,169      6,929       751           0     0          8,169  +0.051     +0.038
+shift, ff      7,789      7,038       766           0     0          7,789  +0.050     +0.036
+func, tt       1,024      275         751           0     0          1,024  +0.118     +0.091
+shift, tt      1,045      281         766           0     0          1,045  +0.118     +0.091
+=============  =========  ==========  ============  ====  =========  =====  =========  ===============
+
+The records list 421 hold cells, all still in the layout, and no cell of another repair. No
+endpoint is negative under either derate or under the allowance alone. The worst check at ff in
+the functional mode is ``g_site[0].u_fifo.g_entry[1].stored[3]`` D: 0.341 ns of data path,
+0.215 ns of shared clock path, 0.948 and 1.112 ns of non-shared launch and capture path, and an
+allowance of 0.116 ns against 0.103 ns of flat clock derate. Sign-off's worst hold at ff is the
+same input, at +0.033 ns; the analysis extracts its parasitics in its own session, as above. In
+shift the worst at ff is ``u_regs.pin_mask[57]`` D (+0.050 ns), and at tt in both modes
+``g_tile[3].u_tile.e2_addr[2]`` D (+0.118 ns, +0.091 ns under the allowance).
+
+SRAM inputs at ff in the functional mode, 100 ps margin (estimate):
+
+====================================  ===============  =============  ====================
+Macro                                 Worst input      Slack (ns)     With margin (ns)
+====================================  ===============  =============  ====================
+``g_tile[0]``                         ``addr0[1]``     0.176          0.076
+``g_tile[1]``                         ``addr1[2]``     0.211          0.111
+``g_tile[2]``                         ``addr0[3]``     0.194          0.094
+``g_tile[3]``                         ``addr1[4]``     0.209          0.109
+``g_tile[4]``                         ``addr1[2]``     0.215          0.115
+``g_tile[5]``                         ``addr1[4]``     0.226          0.126
+``g_tile[6]``                         ``csb1``         0.324          0.224
+``g_tile[7]``                         ``addr1[1]``     0.316          0.216
+``u_record_buffer.u_ram_high``        ``addr1[0]``     0.279          0.179
+``u_record_buffer.u_ram_low``         ``addr1[2]``     0.357          0.257
+====================================  ===============  =============  ====================
+
+Scan chain hops at ff, in the same form as above:
+
+=====  ======================================  ==========  ==========  ==========  ============
+Chain  Hop                                     Tree means  At the hop  Into the    Out of the
+                                               (ns)        (ns)        latch (ns)  latch (ns)
+=====  ======================================  ==========  ==========  ==========  ============
+0      hclk to clk_drain, ``scan_lockup_0_0``  +0.009      +0.166      +0.293      +20.026
+1      clk_drain to clk_pat,                   +0.059      +0.069      +0.276      +20.276
+       ``scan_lockup_1_0``
+=====  ======================================  ==========  ==========  ==========  ============
+
+At tt the hops read +0.493 and +0.464 ns into their latches. The analysis was not run at ss,
+where the sign-off run found +0.341 ns (func) and +0.331 ns (shift) of hold slack.
+
 Floorplan
 ---------
 

@@ -39,6 +39,7 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-21-closure-third.rst`_            routed      -0.469 (clk_pat)     not read    -0.070 ff   not run     0           not read
 `2026-12-21-closure-third.rst`_            global rt.  -0.00 (not split)    not read    -0.379      not read    not run     not read
 `2026-12-21-closure-third.rst`_            global rt.  -1.71 (not split)    -8.84       +0.034      not read    not run     not read
+`2026-12-21-release.rst`_                  routed      -0.478 (clk_pat)     -0.919      +0.033 ff   not read    0           757,958
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -58,11 +59,13 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-21-closure-pass.rst: 2026-12-21-closure-pass.rst
 .. _2026-12-21-closure-routed.rst: 2026-12-21-closure-routed.rst
 .. _2026-12-21-closure-third.rst: 2026-12-21-closure-third.rst
+.. _2026-12-21-release.rst: 2026-12-21-release.rst
 
 ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-``signoff run signoff/flu.toml --record``; later runs' record check compares with it.
+``signoff run signoff/flu.toml --record`` on the release layout (runs record *Release 1.0: make
+signoff from a clean checkout*); later runs' record check compares with it.
 
-The routed layout of the closure pass (commit ``daa908b``), from the finish stage, without the
+The routed layout of the release run (commit ``46892ed``), from the finish stage, without the
 supply nets and the filler:
 
 .. image:: flu_routed.png

@@ -10,26 +10,76 @@ with a functional mode and a scan shift mode.
 
 ![routed layout](runs/flu_routed.png)
 
-The design is **not signed off**. The last routed layout is the closure pass (commit `daa908b`,
-the runs record *Closure pass, routed*). Its `make signoff` ended SIGNOFF FAIL with 26 checks
-passed: three pending rows no longer failed, hold at ff was not yet listed, and the record held
-the first pass's figures. With the rows and the record renewed,
-`signoff run signoff/flu.toml` on the same layout reads `SIGNOFF OPEN flu (not signed off): 28
-passed; open: slack, electrical`. Closed against the first pass: output setup on the AHB read
-data, antennas and capacitance. Open:
+## Targets and results
 
-- setup at ss, -0.715 ns on 16 endpoints: the tile 5 merge path into its SRAM's `din0`, whose
-  launch clock arrives 1.1 ns after the macro's through a clock net that detours round a macro
-  corner, and the arbiter's `write_record` inputs from `write_valid`; the ECO stage's repair timed
-  the nets that it resized on estimates without the routes' detours;
-- hold at ff, -0.037 ns on 13 scan-data endpoints between record FIFO entries in both modes,
-  which the hold analysis classes as real violations;
-- 87 pins over the 0.75 ns slew limit at ss (5 at tt), the worst on those clock nets;
-- the own clock report: clk_pat insertion 4.100 ns and skew 1.254 ns against 3.5 ns and 0.6 ns,
-  and the hold analysis at ff (4 real violations in each mode).
+Figures come from the release run (the runs record *Release 1.0: make signoff from a clean
+checkout*): `make signoff` of commit `46892ed` from a clean checkout, the sign-off runs on its
+`build/flu/final.odb` and the own reports. Figures that rest on the typical-only SRAM view
+(paths through the SRAMs, power, IR drop) are estimates.
 
-Each open item is in `signoff/pending` with its figure and cause. The release run has not been
-made.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| throughput | 1 vector per site per cycle | 1.000 | bench, test=workload |
+| size | about 38,000 cells, 11,000 flops (ceiling 68,000 cells) | 34,664 cells and 13,499 flops at synthesis (`RECORD_FIFO_DEPTH` 24; 32,123 logic cells as sign-off counts them), 51,925 cells in the routed layout | synthesis report, sign-off run |
+| utilization at global placement | 46% | 46.24% at the freeze outline | utilization report |
+| utilization in the final layout | about 48% | 49.69% | utilization report |
+| outline | 1.2:1, wide to tall | die 2,921.0 x 2,439.84 um (7.127 mm2, the die area goal), core 2,900.76 x 2,418.08 um | sign-off run |
+| setup at ss, func | at least 0 | **-0.478 ns** (9 of 27,588 endpoints: one `din0` input of tile 5's SRAM, eight `u_arbiter.write_record` inputs); output setup met | sign-off run |
+| setup, shift | at least 0 | +4.780 ns at ss | sign-off run |
+| hold at ss, tt, ff, both modes | at least 0 | +0.341 / +0.331 ns at ss (func / shift), +0.105 ns at tt, +0.033 ns at ff; own report at tt +0.118 ns in both modes | sign-off run, hold report |
+| hold-fix cells | at most 8% of standard-cell area | 421 cells, 0.56% | hold report |
+| hold analysis | real violations apart from pessimism | none at ff or tt in either mode; SRAM inputs at ff +0.076 ns with the 0.1 ns margin (estimate); scan hops +0.276 ns at ff | hold analysis |
+| clk_pat insertion, skew at ss | 3.5 ns, 0.6 ns | **4.125 ns, 1.278 ns** | clock report |
+| clk_drain insertion, skew at ss | 4.0 ns, 0.6 ns | 3.400 ns, 0.448 ns | clock report |
+| hclk insertion, skew at ss | 4.0 ns, 0.6 ns | 3.264 ns, 0.353 ns | clock report |
+| clock slew at register and macro clock pins, tt | 150 ps | 129 ps, no pin over | clock report |
+| routing layers | signals met1 to met5 | routed clean on met1 to met5 (no router violation, drc and lvs pass), no antenna violation | sign-off run |
+| slew and capacitance | Liberty's and the SDC's limits | **94 pins over 0.75 ns at ss and 5 at tt** (clock nets that detour round macro corners, and diodes on them); capacitance met | sign-off run |
+| static IR drop | 3% per rail | 0.48% (7.72 mV, estimate) | sign-off run |
+| power at ss | | 141.5 mW on the workload (estimate) | sign-off run |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off run |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; the three survivors are analysed in the implementation plan (Verification) | sign-off run |
+| scan chains | 16, balanced within one flop | 16 chains of 843 or 844 flops; the shift simulation of the routed netlist passes | make check-scan, make scan-sim |
+| hand-off views | read back in the top level's tools | all written; read back clean apart from one hold figure in shift at ss, 5.6 ps off the block's own | views read-back |
+| run time of `make signoff` | about 5 h | 4 h 44 min from a clean checkout (8 threads) | release run |
+
+## Status and release
+
+**The block is not signed off.** Release 1.0 is the layout of commit `46892ed`, built by the
+release run; the commits after it add only records and documents. The sign-off run inside its
+`make signoff` ended
+
+    SIGNOFF FAIL flu (not signed off): 26 passed; failed: slack, record; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+and `signoff run signoff/flu.toml --release` on the same layout ended
+
+    SIGNOFF FAIL flu (not signed off): 27 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Both runs failed `slack` because the pending rows for hold at ff no longer had a miss under
+them, besides the pending setup miss, and `record` because the record held the closure pass's
+count of excepted endpoints (2,936 against 2,912). The rows and the record
+(`runs/signoff.csv`, written by `signoff run --record` on the release layout) have been renewed
+since. `make signoff` itself ended `failed: views clock-report signoff`.
+
+Closed in the release run: hold at every corner in both modes, with no real violation in the hold
+analysis; the tt hold report and the hold-cell share; clk_drain and hclk; clock slew at tt;
+antennas, capacitance, drc and lvs; utilization, scan and four-state checks; the run time.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- **setup at ss**, -0.478 ns on 9 endpoints. Tile 5's `din0[5]` path has a launch clock behind
+  the clock net `clk_pat_leaf7_108`, which detours round a macro corner; the arbiter's
+  `write_record` inputs are reached from `write_valid` through a synthesis buffer that placement
+  put with the record counter in the west band. Three attempts missed it (runs records *Closure
+  pass, routed*, *Closure, third attempts* and *Release 1.0*).
+- **slew**, 94 pins over 0.75 ns at ss and 5 at tt, in both modes: clock nets that join cluster
+  buffers on two sides of a macro corner, and the antenna diodes on them.
+- **clk_pat insertion and skew** in the own clock report, 4.125 ns and 1.278 ns against 3.5 ns
+  and 0.6 ns, from the same clock nets. Three attempts missed it (runs records *clk_pat
+  insertion: inverter root and feeds*, *Closure, third attempts*, *Release 1.0*).
+- **views read-back**: the written shift-mode constraints give a hold slack at ss 5.6 ps below
+  the block's own (tolerance 3 ps), at a port path whose input delay counts from a reference
+  register kept for all three corners.
 
 ## RTL freeze
 
@@ -40,35 +90,6 @@ setup by 0.698 ns in the first pass's sign-off run. Commit `2743119` drives `ahb
 register and gives every read one wait state, because the read multiplexer missed output setup
 by 0.175 ns after ECO sizing and, moved into the address phase, missed by 1.337 ns at placement.
 The interface specification, the model, the testbench and the review table follow both.
-
-## Targets and results
-
-Figures come from the closure pass's `make signoff` (the runs record *Closure pass, routed*, commit
-`daa908b`): the sign-off run and the own reports on its `build/flu/final.odb`. Figures that rest
-on the typical-only SRAM view (paths through the SRAMs, power, IR drop) are estimates.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| throughput | 1 vector per site per cycle | 1.000 | bench, test=workload |
-| size | about 38,000 cells, 11,000 flops (ceiling 68,000 cells) | 34,664 cells and 13,499 flops at synthesis (`RECORD_FIFO_DEPTH` 24; 32,123 logic cells as sign-off counts them), 51,990 cells in the routed layout | synthesis report, sign-off run |
-| utilization at global placement | 46% | 46.24% at the freeze outline | utilization report |
-| utilization in the final layout | about 48% | 49.69% | utilization report |
-| outline | 1.2:1, wide to tall | die 2,921.0 x 2,439.84 um (7.127 mm2, the die area goal), core 2,900.76 x 2,418.08 um | sign-off run |
-| setup at ss, func | at least 0 | -0.715 ns (16 endpoints: three `din0` inputs of tile 5, 13 `u_arbiter.write_record` inputs); output setup met | sign-off run |
-| hold at ss, tt, ff, both modes | at least 0 | sign-off: +0.169 ns at ss, +0.002 ns at tt, -0.037 ns at ff (13 endpoints) in both modes; own report at tt: +0.019 ns in both | sign-off run, hold report |
-| hold-fix cells | at most 8% of standard-cell area | 457 cells, 0.61% | hold report |
-| hold analysis | real violations apart from pessimism | at ff 4 real violations in each mode (the scan-data endpoints above), none at tt; SRAM inputs at ff +0.064 ns with the 0.1 ns margin (estimate) | hold analysis |
-| clk_pat insertion, skew at ss | 3.5 ns, 0.6 ns | 4.100 ns, 1.254 ns | clock report |
-| clk_drain insertion, skew at ss | 4.0 ns, 0.6 ns | 3.393 ns, 0.442 ns | clock report |
-| hclk insertion, skew at ss | 4.0 ns, 0.6 ns | 3.255 ns, 0.342 ns | clock report |
-| clock slew at register and macro clock pins, tt | 150 ps | 129 ps, no pin over | clock report |
-| routing layers | signals met1 to met5 | routed clean on met1 to met5 (no router violation, drc and lvs pass), no antenna violation | sign-off run |
-| slew and capacitance | Liberty's and the SDC's limits | 87 pins over 0.75 ns at ss and 5 at tt (clock nets that detour round macro corners, and diodes on them); capacitance met | sign-off run |
-| static IR drop | 3% per rail | 0.48% (estimate) | sign-off run |
-| power at ss | | 141.5 mW on the workload (estimate) | sign-off run |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off run |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; the three survivors are analysed in the implementation plan (Verification) | sign-off run |
-| scan chains | 16, balanced within one flop | 16 chains of 843 or 844 flops; the shift simulation of the routed netlist passes | make check-scan, make scan-sim |
 
 ## Building and testing
 
