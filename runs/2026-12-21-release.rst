@@ -44,7 +44,11 @@ report, the four-state simulation and the shift simulation of the routed netlist
 The pending rows and the record were renewed after the run: the hold rows and the hold analysis
 row were removed, the setup, slew and clock report rows carry this run's figures, a row for the
 views read-back was added, and ``runs/signoff.csv`` holds the figures of the ``--record`` run.
-No sign-off run was made with the renewed rows and record on this layout.
+``signoff run signoff/flu.toml`` on the same layout with the renewed rows and record (from the
+checkout of commit ``c3e2a23``, with the locked limits beside it, its own output folder) then
+ended::
+
+    SIGNOFF OPEN flu (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Wall-clock time
 ---------------

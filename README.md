@@ -59,7 +59,11 @@ Both runs failed `slack` because the pending rows for hold at ff no longer had a
 them, besides the pending setup miss, and `record` because the record held the closure pass's
 count of excepted endpoints (2,936 against 2,912). The rows and the record
 (`runs/signoff.csv`, written by `signoff run --record` on the release layout) have been renewed
-since. `make signoff` itself ended `failed: views clock-report signoff`.
+since, and `signoff run signoff/flu.toml` on the release layout then ended
+
+    SIGNOFF OPEN flu (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+`make signoff` itself ended `failed: views clock-report signoff`.
 
 Closed in the release run: hold at every corner in both modes, with no real violation in the hold
 analysis; the tt hold report and the hold-cell share; clk_drain and hclk; clock slew at tt;
