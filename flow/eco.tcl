@@ -193,14 +193,27 @@ proc unchanged {inst} {
 }
 
 # Clock leaves far ahead of their domain's mean.
+# Release 1.1's first routed attempt missed clk_pat's skew limit (0.6 ns at ss) by 5 ps, from
+# g_tile[0].u_tile.read_word_q[26] at 2.693 ns to a FIFO entry at 3.298 ns, with a mean of
+# 3.178 ns: a leaf qualifies by its earliest register, and its cell is chosen by its latest.
 # Sign-off holds the registers on port paths to within 0.6 ns of their mean arrival at every
 # corner (3% of the hclk period, with macros in the block). The first routed layout had one hclk
 # leaf buffer, driving only u_regs.error_first_q and error_second_q, 0.67 ns ahead of the mean
 # at ss. Each leaf whose registers all arrive more than ECO_SKEW_EARLY ns ahead of the mean of
-# their clock at the slow corner gets the cell, among its own and the delay buffers, that brings
-# its registers nearest that mean.
+# their clock at the slow corner gets the cell, among its own, the smaller clock buffers and the
+# delay buffers, that brings its registers nearest that mean while the slew at their clock pins
+# stays within ECO_SKEW_SLEW ns at ss. A trial without that bound put single-drive delay buffers
+# on FIFO leaves of five registers.
+proc leaf_slew {pins} {
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $slew
+}
 proc delay_early_leaves {clocks early record} {
-    set candidates {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+    set candidates {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
         sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
         sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
         sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
@@ -226,13 +239,24 @@ proc delay_early_leaves {clocks early record} {
         puts [format "%s: %d register clock pins, mean arrival %.3f ns at ss" $clock $count $mean]
         dict for {name pins} $leaves {
             set latest 0.0
+            set earliest 1e9
             foreach pin $pins {
-                set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+                set arrival [get_property $pin arrival_max_rise]
+                set latest [expr {max($latest, $arrival)}]
+                set earliest [expr {min($earliest, $arrival)}]
             }
-            if {$latest >= $mean - $early} {
+            if {$earliest >= $mean - $early} {
                 continue
             }
             set original [[[$::block findInst $name] getMaster] getName]
+            # only a buffer leaf: a buffer in an inverter's place would turn the clock over
+            if {![regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} $original]} {
+                set line [format "%s %s: %s, %d registers at %.3f ns against a mean of %.3f ns, not a buffer, left as it is" \
+                    $clock $name $original [llength $pins] $latest $mean]
+                puts $line
+                puts $record $line
+                continue
+            }
             set best [list $original [expr {abs($latest - $mean)}] $latest]
             foreach master $candidates {
                 replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
@@ -240,7 +264,7 @@ proc delay_early_leaves {clocks early record} {
                 foreach pin $pins {
                     set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
                 }
-                if {abs($arrival - $mean) < [lindex $best 1]} {
+                if {abs($arrival - $mean) < [lindex $best 1] && [leaf_slew $pins] <= $::env(ECO_SKEW_SLEW)} {
                     set best [list $master [expr {abs($arrival - $mean)}] $arrival]
                 }
             }
@@ -249,9 +273,98 @@ proc delay_early_leaves {clocks early record} {
                 $clock $name $original [lindex $best 0] [llength $pins] $latest [lindex $best 2] $mean]
             puts $line
             puts $record $line
-            incr changed
+            if {[lindex $best 0] ne $original} {
+                incr changed
+            }
         }
     }
+    return $changed
+}
+
+# Drivers of the pins over their slew limit on extracted parasitics
+# Repair judges slew on placement estimates, which read low on routed nets that detour round a
+# macro and on nets that antenna diodes load. Release 1.1's first routed attempt ended with 28
+# pins over 0.75 ns at ss after the ECO (wire1312/A 0.845 ns); a trial of this stage with a 20%
+# margin on repair_design changed 336 cells in its first round, whose new routes took 139
+# antenna diodes, and its extraction then found 59 pins over the limit, 30 of them those diodes.
+# Each round therefore starts from the extracted parasitics (the routed database's, then the last
+# round's): the driver of every pin over its limit is resized to the next drive of its family at
+# least twice as strong. Resizing keeps the net's wire, so its extracted parasitics still hold.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -format end -digits 4
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*$} $line] || [regexp {^max slew$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+                || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            error "unparsed line in the slew report: $line"
+        }
+        dict set found $name 1
+    }
+    set count [sta::max_slew_violation_count]
+    if {[dict size $found] != $count} {
+        error "the slew report names [dict size $found] pins and the count is $count"
+    }
+    return [dict keys $found]
+}
+proc stronger_cell {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells */${family}*] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $family](\\d+)\$" $name -> size] && $size >= 2 * $drive
+                && ($best eq "" || $size < [lindex $best 1])} {
+            set best [list $name $size]
+        }
+    }
+    return [lindex $best 0]
+}
+proc upsize_slew_drivers {round record} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set object [get_pins -quiet $name]
+        if {![llength $object]} {
+            set object [get_ports -quiet $name]
+        }
+        if {![llength $object]} {
+            error "the slew report names $name, which is neither a pin nor a port"
+        }
+        set net [get_nets -quiet -of_objects $object]
+        if {![llength $net]} {
+            error "no net on $name"
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts $record "round $round: $name on [get_full_name $net], driven by [llength $driver] cell pins, left as it is"
+            continue
+        }
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] $driver
+    }
+    set changed 0
+    dict for {inst driver} $drivers {
+        set iterm [sta::sta_to_db_pin $driver]
+        set net [[$iterm getNet] getName]
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            puts $record "round $round: $inst drives the clock net $net, left as it is"
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        set stronger [stronger_cell $master]
+        if {$stronger eq ""} {
+            puts $record "round $round: $inst ($master) on $net has no stronger cell of its family"
+            continue
+        }
+        replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$stronger] 0]
+        puts $record "round $round: $inst on $net: $master to $stronger"
+        incr changed
+    }
+    puts "round $round: drivers of pins over their slew limit resized: $changed of [dict size $drivers]"
     return $changed
 }
 
@@ -263,6 +376,7 @@ proc delay_early_leaves {clocks early record} {
 # up to ECO_ROUNDS.
 set record [open $build/reports/hold_cells_eco_$mode.txt w]
 set timing [open $build/reports/eco_timing_$mode.txt w]
+set slew_record [open $build/reports/eco_slew_drivers_$mode.txt w]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$round > 1} {
         set places [placements]
@@ -281,6 +395,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # sign-off found 0.698 ns short, and on the closure layout the trees missed pins (RSZ-0074 on
     # u_arbiter.write_valid, found route to 1 pins of 2). During repair the database therefore
     # reads as unrouted to repair_timing, which then keeps the placement source.
+    if {$mode eq "func"} {
+        upsize_slew_drivers $round $slew_record
+    }
     ::est::set_parasitics_src placement
     rename design_is_routed flu_design_is_routed
     proc design_is_routed {args} {
@@ -300,9 +417,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         # route load their nets, and a first sign-off run on the routed database found 1,232 pins
         # over the slew limit at ss and three SRAM outputs over their capacitance limit. Repair
         # judges on estimates, which read low: with no margin, 28 pins of the first release 1.1
-        # attempt were over 0.75 ns at ss after extraction, by up to 0.095 ns. It keeps the global
-        # route stage's margins.
-        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+        # attempt were over 0.75 ns at ss after extraction, by up to 0.095 ns. A margin here made
+        # repair change hundreds of cells on estimates (above); the pins that extraction finds over
+        # the limit are resized at the start of each round instead, and repair keeps ECO_SLEW_MARGIN
+        # and ECO_CAP_MARGIN.
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
@@ -437,6 +556,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
 }
 close $timing
+close $slew_record
 
 # the cells that this session added
 foreach inst [$block getInsts] {
