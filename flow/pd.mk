@@ -46,12 +46,15 @@ export DRT_END_ITERATION ?= 32
 # (the first routed release 1.1 attempt read 0.190 ns at ss where it read 0.121 ns at tt, against
 # the 0.15 ns limit at tt). The first routed layout missed the hclk port registers' skew bar; the
 # first routed release 1.1 attempt missed clk_pat's skew limit by 5 ps with tile 0's read-data
-# registers 0.49 ns ahead of the mean.
+# registers 0.35 ns ahead of the mean (arrivals with the SDC's late derate, as the ECO reads them).
+# On that layout's routed database, before any route of the change, the choice at 0.30 ns resized
+# 7 leaves of one parent (skew with the derate 0.631 -> 0.582 ns, clock slew at ss 0.206 ns), and
+# at 0.25 ns 34 leaves (0.552 ns), with five times the clock nets to route again.
 export ECO_REPAIR ?= 1
 export ECO_SLEW_MARGIN ?= 0
 export ECO_CAP_MARGIN ?= 0
 export ECO_SKEW_CLOCKS ?= hclk clk_pat
-export ECO_SKEW_EARLY ?= 0.35
+export ECO_SKEW_EARLY ?= 0.30
 export ECO_SKEW_SLEW ?= 0.21
 export ECO_ROUNDS ?= 4
 
