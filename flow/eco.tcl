@@ -325,6 +325,16 @@ proc stronger_cell {master} {
     }
     return [lindex $best 0]
 }
+# A driver below drive 8 with a stronger cell of its family, not resized in an earlier round, is
+# resized. Otherwise the wire dominates, or the family has no stronger cell (a222oi_1 on the same
+# trial: 0.792 ns at its output; buf_12 and buf_16 drivers with long wires at 0.76 to 0.83 ns), and
+# a buffer (ECO_SLEW_BUFFER) midway between the driver and the pins over the limit takes those
+# pins; with only the driver's own pin over the limit, it takes every load of the net.
+set ::slew_resized {}
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
 proc upsize_slew_drivers {round record} {
     set drivers {}
     foreach name [slew_violators] {
@@ -344,28 +354,65 @@ proc upsize_slew_drivers {round record} {
             puts $record "round $round: $name on [get_full_name $net], driven by [llength $driver] cell pins, left as it is"
             continue
         }
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] $driver
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $drivers $inst]} {
+            dict set drivers $inst [list $driver {}]
+        }
+        if {[get_full_name $object] ne [get_full_name $driver] && [llength [get_pins -quiet $name]]} {
+            dict set drivers $inst [list $driver [concat [lindex [dict get $drivers $inst] 1] [list $object]]]
+        }
     }
-    set changed 0
-    dict for {inst driver} $drivers {
+    set resized 0
+    set buffered 0
+    set dbu [$::block getDbUnitsPerMicron]
+    dict for {inst entry} $drivers {
+        lassign $entry driver loads
         set iterm [sta::sta_to_db_pin $driver]
-        set net [[$iterm getNet] getName]
-        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        set db_net [$iterm getNet]
+        set net [$db_net getName]
+        if {[$db_net getSigType] eq "CLOCK"} {
             puts $record "round $round: $inst drives the clock net $net, left as it is"
             continue
         }
         set master [[[$iterm getInst] getMaster] getName]
         set stronger [stronger_cell $master]
-        if {$stronger eq ""} {
-            puts $record "round $round: $inst ($master) on $net has no stronger cell of its family"
+        set drive 0
+        regexp {_(\d+)$} $master -> drive
+        if {$stronger ne "" && ![dict exists $::slew_resized $inst] && $drive < 8} {
+            replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$stronger] 0]
+            dict set ::slew_resized $inst 1
+            puts $record "round $round: $inst on $net: $master to $stronger"
+            incr resized
             continue
         }
-        replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$stronger] 0]
-        puts $record "round $round: $inst on $net: $master to $stronger"
-        incr changed
+        if {![llength $loads]} {
+            set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+        }
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+            set load_iterm [sta::sta_to_db_pin $load]
+            lappend pins $load
+            lassign [center [$load_iterm getInst]] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        if {![llength $pins]} {
+            puts $record "round $round: $inst ($master) on $net has no cell pin to take behind a buffer, left as it is"
+            continue
+        }
+        lassign [center [$iterm getInst]] driver_x driver_y
+        set location [list [expr {($driver_x + $x / [llength $pins]) / 2.0 / $dbu}] \
+            [expr {($driver_y + $y / [llength $pins]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_SLEW_BUFFER)] 0] -load_pins $pins \
+            -location $location -buffer_name eco_slew_buffer -net_name eco_slew_net
+        puts $record [format "round %d: %s (%s) on %s: %s at (%.1f, %.1f) um before %d pins" $round $inst $master \
+            $net $::env(ECO_SLEW_BUFFER) {*}$location [llength $pins]]
+        incr buffered
     }
-    puts "round $round: drivers of pins over their slew limit resized: $changed of [dict size $drivers]"
-    return $changed
+    puts "round $round: drivers of pins over their slew limit: [dict size $drivers], resized $resized, buffered $buffered"
+    return [expr {$resized + $buffered}]
 }
 
 # repair rounds

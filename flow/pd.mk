@@ -40,7 +40,9 @@ export DRT_END_ITERATION ?= 32
 # rounds, each routed and extracted before the next. The functional session starts each round by
 # resizing the drivers of pins that extraction finds over their slew limit, and repairs slew on
 # estimates with ECO_SLEW_MARGIN and ECO_CAP_MARGIN (a 20% margin changed 336 cells in a trial
-# round, whose new routes took 139 antenna diodes). It also resizes clock buffer leaves whose
+# round, whose new routes took 139 antenna diodes). A driver that is already strong, or was resized
+# in an earlier round, or has no stronger cell gets an ECO_SLEW_BUFFER midway to the pins over the
+# limit instead. It also resizes clock buffer leaves whose
 # earliest register is more than ECO_SKEW_EARLY ns ahead of their domain's mean at ss (on the
 # clocks in ECO_SKEW_CLOCKS), keeping the slew at their registers within ECO_SKEW_SLEW ns at ss
 # (the first routed release 1.1 attempt read 0.190 ns at ss where it read 0.121 ns at tt, against
@@ -52,6 +54,7 @@ export DRT_END_ITERATION ?= 32
 # at 0.25 ns 34 leaves (0.552 ns), with five times the clock nets to route again.
 export ECO_REPAIR ?= 1
 export ECO_SLEW_MARGIN ?= 0
+export ECO_SLEW_BUFFER ?= sky130_fd_sc_hd__buf_8
 export ECO_CAP_MARGIN ?= 0
 export ECO_SKEW_CLOCKS ?= hclk clk_pat
 export ECO_SKEW_EARLY ?= 0.30
@@ -78,7 +81,7 @@ GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/cor
     $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(GRT_ANTENNA_ITERATIONS) $(GRT_ANTENNA_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 DETAIL_ROUTE_KEY := $(call stage_key,flow/route.tcl flow/route_layers.tcl,$(GRT_KEY) $(DRT_END_ITERATION))
 ROUTE_KEY := $(call stage_key,flow/route_antennas.tcl flow/route_layers.tcl,$(DETAIL_ROUTE_KEY))
-ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/open_nets.tcl flow/extract.tcl flow/cut_resistance.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) \
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/open_nets.tcl flow/extract.tcl flow/cut_resistance.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_BUFFER) \
     $(ECO_SKEW_CLOCKS) $(ECO_SKEW_EARLY) $(ECO_SKEW_SLEW))
 ANTENNA_KEY := $(call stage_key,flow/antenna.tcl flow/antenna_route.sh flow/open_nets.tcl flow/extract.tcl flow/cut_resistance.tcl flow/corners.tcl flow/route_layers.tcl,$(ECO_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt,$(ANTENNA_KEY) $(FILL_CELLS) \
