@@ -275,3 +275,49 @@ Attempt 1 was not routed. The repeat of the release flow stopped after the anten
 Release 1.1 (``make signoff`` from a clean checkout of one commit) was not run, and neither were
 two such runs side by side for the stage checksums. The clk_pat nets were not routed ahead of the
 signal nets as the plan asks; the global router routes all nets in one pass in this flow.
+
+What the 59 pins were
+---------------------
+
+The stopped run's first-round database was read again at ss with its extracted parasitics
+(``report_check_types -max_slew -violators``). The pins were on signal nets, not on clock nets:
+about 30 were antenna diodes that the ECO's own new routes had taken, on the nets that repair
+with the margin had changed, and the rest were long wires that the earlier flow had also left
+near the limit, among them ``wire3674`` (``buf_12``) into ``_32037_/A2`` at 0.83 ns, the
+``a222oi_1`` ``_36986_`` into ``wire2500`` at 0.79 ns (its family has no stronger cell),
+``load_slew5858`` (``buf_16``) into eight scan-enable pins at 0.77 ns, and ``wire5310``
+(``buf_16``). The margin therefore made the count worse by changing hundreds of nets on estimates,
+and resizing alone cannot reach the wire-dominated pins.
+
+ECO of commits ``6db0e88`` to ``a096552`` on attempt 2 (cut off)
+----------------------------------------------------------------
+
+**Change.** Each round starts from the extracted parasitics of the round before (the routed
+database's in the first): the driver of every pin over its slew limit is resized to the next drive
+of its family at least twice as strong, and a driver already at drive 8 or more, resized in an
+earlier round, or without a stronger cell gets a ``buf_8`` midway between it and the pins over the
+limit. ``repair_design`` runs without a margin again. A clk_pat or hclk leaf qualifies for a slower
+cell by its earliest register, only buffer leaves are changed, and the slew at the leaf's clock
+pins stays within 0.21 ns at ss; ``ECO_SKEW_EARLY`` is 0.30 ns and the stage runs up to four
+rounds. A what-if on attempt 2's routed database, before routing, changed 7 clk_pat leaves
+(``clk_pat_leaf16_259`` to ``_266``) and moved clk_pat's skew with the late derate from 0.631 to
+0.582 ns (0.30 ns; at 0.25 ns 34 leaves and 0.552 ns).
+
+**Run.** ``flow/eco.tcl`` of commit ``a096552`` from a copy of attempt 2's routed database, in its
+own build folder, functional session first. The flow's own figures per round (all corners for
+the slew count):
+
+=====  ===========================================  ==============  ===========  ====================
+Round  Changes                                      Diodes          Slew pins    Setup ss; hold ss,
+                                                                    after        tt, ff (ns)
+=====  ===========================================  ==============  ===========  ====================
+1      21 drivers: 13 resized, 8 buffered;          26              6            +0.766; +0.351,
+       7 clk_pat leaves slower; 31 cells changed                                 +0.125, +0.051
+2      3 drivers: 1 resized, 2 buffered             5               not read     +0.766; +0.350,
+                                                                                 +0.125, +0.051
+3      1 driver buffered, 6 nets routed again       not known       not known    not known
+=====  ===========================================  ==============  ===========  ====================
+
+The machine was shut down during round 3, and the folder was lost with it. The shift session,
+the antenna stage, the clock report and a sign-off run were not run on this ECO. Release 1.1
+(the next record) is the first complete run of it.
