@@ -45,6 +45,7 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-22-release-1-1-attempts.rst`_     global rt.  +0.67 (not split)    0.00        +0.05       0           not run     not read
 `2026-12-22-release-1-1-attempts.rst`_     global rt.  +0.58 (not split)    0.00        +0.06       0           not run     not read
 `2026-12-22-release-1-1-attempts.rst`_     routed      +0.782 (clk_pat)     0.000       +0.051 ff   0           0           747,872
+`2026-12-22-release-1-1.rst`_              routed      +0.769 (clk_pat)     0.000       +0.051 ff   0           0           748,153
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -66,13 +67,14 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-21-closure-third.rst: 2026-12-21-closure-third.rst
 .. _2026-12-21-release.rst: 2026-12-21-release.rst
 .. _2026-12-22-release-1-1-attempts.rst: 2026-12-22-release-1-1-attempts.rst
+.. _2026-12-22-release-1-1.rst: 2026-12-22-release-1-1.rst
 
 ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-``signoff run signoff/flu.toml --record`` on the routed release 1.1 attempt 2 (runs record
-*Release 1.1, first attempts*); later runs' record check compares with it. Release 1.0's record
-is in the history of this file.
+``signoff run signoff/flu.toml --record`` on the layout of commit ``641e8ac``, which the release
+1.1 run repeats (runs record *Release 1.1: make signoff from a clean checkout*); later runs'
+record check compares with it. Earlier records are in the history of this file.
 
-The routed layout of the release run (commit ``46892ed``), from the finish stage, without the
+The routed layout of release 1.1 (commit ``2d4b6c1``), from the finish stage, without the
 supply nets and the filler:
 
 .. image:: flu_routed.png
