@@ -258,18 +258,18 @@ or the drop analysis with feeds at the die edge.
        inputs, so the released figures cannot be reproduced.
      - serious
      - Each stage writes the hashes of its databases and netlists into the run's record, so that
-       two runs can be compared stage by stage (cause in the runs record *Release 1.1, first
-       attempts*).
+       two runs can be compared stage by stage; the first stage that differs between hosts is
+       the scan stitch (runs record *Release 1.1: make signoff from a clean checkout*).
      - ``reports/stage_checksums.txt`` of two runs
 
 Results on the routed layout
 ----------------------------
 
 The findings whose fix names the clock report, the scan check or the sign-off run were measured
-on the release layout (runs record *Release 1.0: make signoff from a clean checkout*), after
-earlier measurements on the first routed layout (runs records *First full pass* and *ECO repair
-of the routed layout*). Cases H to M were measured on the routed release 1.1 attempt 2, a trial
-of the current flow that is not a release.
+on the release 1.1 layout (runs record *Release 1.1: make signoff from a clean checkout*), after
+earlier measurements on the first routed layout, the release 1.0 layout and the release 1.1
+attempts (runs records *First full pass*, *ECO repair of the routed layout*, *Release 1.0: make
+signoff from a clean checkout* and *Release 1.1, first attempts*).
 
 .. list-table::
    :header-rows: 1
@@ -278,20 +278,18 @@ of the current flow that is not a release.
    * - Case
      - Result
    * - 5
-     - Clock slew at tt holds at every register and macro clock pin (worst 0.129 ns, none of
-       13,521 pins over 0.150 ns), so the split tile leaves do what the fix intends. Insertion
-       at ss: clk_pat 4.125 ns misses 3.5 ns; clk_drain 3.400 ns and hclk 3.264 ns meet 4.0 ns.
-       Skew misses for clk_pat only (1.278 ns against 0.6 ns), on clock nets that detour round
-       macro corners. Hold passes in both modes at every corner in the sign-off run (+0.033 ns at
-       ff), at the SRAM inputs too. The misses are listed in ``signoff/pending``.
+     - Clock slew at tt holds at every register and macro clock pin (worst 0.142 ns, none of
+       13,522 pins over 0.150 ns). Insertion and skew at ss: clk_pat 3.304 ns and 0.558 ns,
+       clk_drain 2.986 ns and 0.252 ns, hclk 3.000 ns and 0.169 ns, all within 3.5 or 4.0 ns
+       and 0.6 ns. Hold passes in both modes at every corner in the sign-off run (+0.051 ns at
+       ff), at the SRAM inputs too.
    * - 6
-     - The CI floorplan check passes. The trunk runs down the column channel as planned; the
-       root inverter drives 0.58 pF of trunk, and clk_pat's insertion misses (case 5).
+     - The CI floorplan check passes. The spine runs down the column channel as planned.
    * - 7
      - Recovery and removal on the hclk domain pass in the sign-off run in both modes at every
        corner.
    * - 9
-     - Utilization is 46.24% at global placement and 49.69% in the final layout (utilization
+     - Utilization is 46.24% at global placement and 49.55% in the final layout (utilization
        report).
    * - 11
      - The CI scan check passes, the scan shift simulation of the routed netlist passes every
@@ -299,21 +297,29 @@ of the current flow that is not a release.
    * - D
      - The crossings check passes.
    * - H
-     - On the routed release 1.1 attempt 2 (runs record *Release 1.1, first attempts*): clk_pat
-       3.298 ns and 0.605 ns at ss, insertion met and skew 5 ps over the limit; clk_drain and
-       hclk met; no tree net over 1,000 um at more than twice its span at the global route; 28
-       pins over the slew limit at ss, none of them on a clock net. Open in ``signoff/pending``.
+     - clk_pat 3.304 ns and 0.558 ns at ss (release 1.0: 4.125 and 1.278 ns), clk_drain and hclk
+       met, no pin over the slew limit at any corner in either mode (release 1.0: 94 at ss). The
+       ECO gave seven clk_pat leaves of one parent a delay buffer. The clock nets are not routed
+       ahead of the signal nets, as the plan asks; the tree is balanced on the global route's
+       parasitics of the clock nets.
    * - I
-     - Setup at ss +0.782 ns on attempt 2; the bench, coverage and mutants pass with the change.
+     - Setup at ss +0.769 ns in the sign-off run; ``u_arbiter.write_record`` is no longer near
+       the worst endpoints. The bench, coverage and mutants pass with the change.
    * - J
-     - On attempt 2 the ECO's extracted figures equal sign-off's within 1 ps at ss, tt and ff.
+     - The ECO's last figures at ss, tt and ff in both modes equal the sign-off run's within
+       1 ps (setup at ss +0.769 ns against +0.7685 ns).
    * - K
      - ``make shift-proof`` passes and ``shift-proof-bad`` fails, in CI too; the sign-off checks
-       exceptions, constrained and sdc pass; the top may put 16.3 ns between any two clock ports.
+       exceptions, constrained and sdc pass; the top may put 16.265 ns between any two clock
+       ports (views stage).
    * - L
-     - The read-back passes in all six mode and corner pairs on the release 1.0 layout and on
-       attempt 2.
+     - The read-back passes in all six mode and corner pairs, each within 0.6 ps of the block's
+       own timing.
    * - M
-     - A repeat of the release flow on one machine is byte-identical through the antenna rounds;
-       the run on another machine that differed wrote no checksums, so its first differing stage
-       and the cause are not known. Open in ``signoff/pending``.
+     - Two clean-checkout runs of the release flow and the release run wrote the same checksum
+       at every stage on one machine. Another machine of the same kind gave a different layout
+       from the same flow; with the C library's AVX, AVX2 and FMA paths hidden the scan stitch
+       writes a different database, because it removes tie cells in the order of their
+       handles' memory addresses. The change that takes them in stitching order is not in the
+       release, since its layout stops the first antenna round with DRT-1231. Open in
+       ``signoff/pending``.

@@ -2,15 +2,15 @@ Katowice-FLU integration notes
 ==============================
 
 Katowice-FLU is delivered as one hard block, ``flu``, in sky130hd. It contains ten SRAM macros
-and about 51,900 placed cells on one supply domain, with signal pins on all four edges and its
+and about 51,300 placed cells on one supply domain, with signal pins on all four edges and its
 own power grid on met4 and met5. The die is 2,921.0 x 2,439.84 um. Behaviour at the ports and
 registers is given in the Katowice-FLU interface specification, and the floorplan and clocking
 in the Katowice-FLU implementation plan.
 
-The block is not signed off; the README lists what is open. Unless a figure names another run,
-it comes from the release run, ``make signoff`` of commit 46892ed from a clean checkout (the runs
-record *Release 1.0: make signoff from a clean checkout*): its views stage, the views' read-back,
-its sign-off run and the own reports. Figures that name the first pass (commit 72ca749) were
+Unless a figure names another run, it comes from the release 1.1 run, ``make signoff`` of
+commit 2d4b6c1 from a clean checkout (the runs record *Release 1.1: make signoff from a clean
+checkout*): its views stage, the views' read-back, its sign-off runs and the own reports. The
+README gives the release's sign-off verdict and what is open. Figures that name the first pass (commit 72ca749) were
 not measured again. Figures that rest on the typical-only SRAM view are estimates and are marked
 so.
 
@@ -68,8 +68,8 @@ own timing uses there. The files of one mode differ only in these pins, and they
 with the final netlist. The top times each corner with that corner's files, for example
 ``flu_func_ss_100C_1v60.sdc`` with ``flu_ss_100C_1v60.spef`` and ``flu_ss_100C_1v60.lib``. A top
 session that loads several corners reads one SDC for each mode, and its port paths then count
-from one register at every corner: in the release run, whose single file for each mode kept one
-register for all three corners, hold in shift at ss read 5.6 ps below the block's own. The derates of the SRAMs name their Liberty libraries
+from one register at every corner: in the release 1.0 run, whose single file for each mode kept
+one register for all three corners, hold in shift at ss read 5.6 ps below the block's own. The derates of the SRAMs name their Liberty libraries
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib`` and
 ``sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib``), which timing of the netlist needs beside
 the standard cells. The written files carry no comments. The reason for each exception is given
@@ -78,10 +78,7 @@ in the project's constraints (``constraints/``).
 Read-back
 ~~~~~~~~~
 
-The read-back of the release run passed every check but one, a hold figure of the shift mode at
-ss (netlist, SPEF, SDC below), which came from the single SDC file for each mode. Run again on
-the release layout with the constraints written for each corner, the read-back passed every
-check, and hold in shift at ss read 0.3310 ns in the views and in the block's own timing.
+The read-back of the release 1.1 run passed every check, in all six mode and corner pairs.
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +91,11 @@ check, and hold in shift at ss read 0.3310 ns in the views and in the block's ow
      - outline, each signal pin's name, direction, shape, edge and layer against the layout,
        supply pins, obstructions over the macros, the grid and the die on met1 to met5
      - 483 signal pins (west 260, north 33, east 68, south 122), supply pins as in the layout,
-       no gap over the 10 macros or 114,836 grid shapes
+       no gap over the 10 macros or 114,834 grid shapes
    * - layout
      - one top cell, outline against the abstract, no empty cell, placed cells per master against
        the netlist, pin labels inside the abstract's pins
-     - 507 cells, none empty, the netlist's 51,935 cells (10 macros among them) placed as
+     - 504 cells, none empty, the netlist's 51,312 cells (10 macros among them) placed as
        listed, 483 signal pins and both supplies labelled
    * - netlists
      - ports against the abstract, supply ports and cells of the second netlist
@@ -106,8 +103,7 @@ check, and hold in shift at ss read 0.3310 ns in the views and in the block's ow
    * - netlist, SPEF, SDC
      - every driver with a load annotated, plain SDC only, worst setup and hold slack and failing
        endpoints against the block's own timing, both modes, each corner
-     - equal to the block's own in five of the six mode and corner pairs; hold in shift at ss
-       5.6 ps below it, over the 3 ps tolerance (table below)
+     - equal to the block's own in all six mode and corner pairs (table below)
    * - Liberty
      - voltage and temperature of the corner, pins against the netlist, an arc for every timed
        port, setup and input hold slack at 425 ports against the netlist under the same
@@ -125,54 +121,51 @@ check, and hold in shift at ss read 0.3310 ns in the views and in the block's ow
      - Hold, own
      - Sign-off run
    * - func, ss
-     - -0.4776
-     - -0.4776
-     - 0.3414
-     - 0.3414
-     - -0.4776, 0.3414
+     - 0.7685
+     - 0.7685
+     - 0.3421
+     - 0.3421
+     - 0.7685, 0.3421
    * - func, tt
-     - 3.5175
-     - 3.5175
-     - 0.1052
-     - 0.1052
-     - 3.5175, 0.1052
+     - 4.1420
+     - 4.1420
+     - 0.1238
+     - 0.1238
+     - 4.1420, 0.1238
    * - func, ff
-     - 4.2249
-     - 4.2249
-     - 0.0328
-     - 0.0328
-     - 4.2249, 0.0328
+     - 4.7742
+     - 4.7742
+     - 0.0510
+     - 0.0510
+     - 4.7742, 0.0510
    * - shift, ss
-     - 4.7796
-     - 4.7796
-     - 0.3254
-     - 0.3310
-     - 4.7796, 0.3310
+     - 5.9987
+     - 5.9987
+     - 0.3805
+     - 0.3805
+     - 5.9987, 0.3805
    * - shift, tt
-     - 7.9792
-     - 7.9792
-     - 0.1052
-     - 0.1052
-     - 7.9792, 0.1052
+     - 8.6717
+     - 8.6717
+     - 0.1270
+     - 0.1270
+     - 8.6717, 0.1270
    * - shift, ff
-     - 9.4619
-     - 9.4619
-     - 0.0328
-     - 0.0328
-     - 9.4619, 0.0328
+     - 9.9223
+     - 9.9223
+     - 0.0512
+     - 0.0512
+     - 9.9223, 0.0512
 
 The block's own figures come from an OpenROAD session on the final database with the project's
-constraints, one corner a session as the sign-off run times it. The 5.6 ps in shift at ss is a
-port path, ``scan_in[4]`` into a FIFO entry's scan input, whose input delay counts from a
-reference register: the hand-off SDC keeps the one that suits all three corners, the
-single-corner session picks the one nearest the mean at ss alone. The slack stays positive.
+constraints, one corner a session as the sign-off run times it.
 
 Note that the timing model has one clock-to-output delay per edge, the late one. At an output
 fed by paths of different length, hold read from the model is optimistic. On the first pass this
 was the case at ``ahb_hrdata`` and ``ahb_hresp``, where the model's hold slack exceeded the
-netlist's by up to 6.18 ns at ss (``ahb_hrdata[19]``). In the release run, with ``ahb_hrdata``
-driven from a register, the largest difference is at ``ahb_hresp``: 0.229 ns at ss, 0.126 ns at
-tt and 0.080 ns at ff. Hold at
+netlist's by up to 6.18 ns at ss (``ahb_hrdata[19]``). In the release 1.1 run, with ``ahb_hrdata``
+driven from a register, the largest difference is at ``ahb_hreadyout``: 0.285 ns at ss, 0.156 ns
+at tt and 0.088 ns at ff. Hold at
 these outputs must be timed with the netlist and SPEF, or taken from the block's constraints, in
 which the block meets an output hold requirement of 0.0 ns.
 
@@ -234,7 +227,7 @@ block's ``clk_pat`` insertion delay. ``clk_drain`` and ``hclk`` matter only agai
 fail-memory controller and the fabric.
 
 The table gives the insertion delay over every register and macro clock pin of each tree (the
-views stage of the release run). Each sink counts with the midway between its
+views stage of the release 1.1 run). Each sink counts with the midway between its
 early and late arrival, with the constraints' ``sky130_fd_sc_hd__buf_4`` driving the clock port.
 The mean is the reference of the port budgets. The Liberty views carry the earliest and latest
 arrival as their clock tree paths, measured from an undriven port, which on the first pass read
@@ -253,72 +246,72 @@ arrival as their clock tree paths, measured from an undriven port, which on the 
      - Limit at ss
    * - ``clk_pat``
      - ss
-     - 12,537
-     - 2.856
-     - 3.183
-     - 4.153
-     - 3.5 (not met)
-   * -
+     - 12,538
+     - 2.746
+     - 3.023
+     - 3.304
+     - 3.5 (met)
+   * - 
      - tt
-     -
-     - 1.568
-     - 1.814
-     - 2.363
-     -
-   * -
+     - 
+     - 1.538
+     - 1.720
+     - 1.872
+     - 
+   * - 
      - ff
-     -
-     - 1.055
-     - 1.227
-     - 1.556
-     -
+     - 
+     - 1.038
+     - 1.168
+     - 1.270
+     - 
    * - ``clk_drain``
      - ss
      - 407
-     - 2.952
-     - 3.061
-     - 3.401
+     - 2.734
+     - 2.851
+     - 2.986
      - 4.0 (met)
-   * -
+   * - 
      - tt
-     -
-     - 1.647
-     - 1.722
-     - 1.984
-     -
-   * -
+     - 
+     - 1.516
+     - 1.602
+     - 1.721
+     - 
+   * - 
      - ff
-     -
-     - 1.109
-     - 1.159
-     - 1.322
-     -
+     - 
+     - 1.021
+     - 1.082
+     - 1.163
+     - 
    * - ``hclk``
      - ss
      - 577
-     - 2.910
-     - 3.102
-     - 3.267
+     - 2.831
+     - 2.923
+     - 3.000
      - 4.0 (met)
-   * -
+   * - 
      - tt
-     -
-     - 1.587
-     - 1.744
-     - 1.844
-     -
-   * -
+     - 
+     - 1.542
+     - 1.623
+     - 1.674
+     - 
+   * - 
      - ff
-     -
-     - 1.051
-     - 1.151
-     - 1.211
+     - 
+     - 1.014
+     - 1.075
+     - 1.111
      - 
 
-The project's clock report on the same database reads the latest ``clk_pat`` arrival at ss as
-4.125 ns, because it extracts without the resistance of the cuts. The sign-off run's mean arrivals
-(3.183, 3.061 and 3.102 ns at ss) agree with the table within 1 ps. ``clk_pat`` branch nets
-that turn macro corners set the latest arrivals, and the 3.5 ns limit is not met.
+The project's clock report on the same database reads the same latest arrivals at ss (clk_pat
+3.304 ns, skew 0.558 ns; clk_drain 2.986 ns and 0.252 ns; hclk 3.000 ns and 0.169 ns). The
+sign-off run's mean arrivals (3.023, 2.851 and 2.923 ns at ss) agree with the table within
+1 ps.
 
 Scan shift
 ~~~~~~~~~~
@@ -339,8 +332,8 @@ the setup slack of the paths towards the earlier one. The table gives the smalle
 slacks over the three corners, each path assigned by the clock pins of its own launch and check,
 so it is the skew that the top may add between two ports with the block's shift constraints
 still met. It includes the 50 ps hold uncertainty and the 5% derates. The figures come from the
-release layout timed with these constraints (views stage scripts, one corner a session); the
-release run itself, whose constraints still timed the D pins, allowed only 0.037 ns at ff.
+views stage of the release 1.1 run (one corner a session); the release 1.0 run, whose
+constraints still timed the D pins, allowed only 0.037 ns at ff.
 
 .. list-table:: Skew between the clock ports in shift mode (ns)
    :header-rows: 1
@@ -351,19 +344,19 @@ release run itself, whose constraints still timed the D pins, allowed only 0.037
      - Second port earlier by at most
      - Set by
    * - ``clk_pat``, ``clk_drain``
-     - 16.720 (ss)
-     - 20.261 (ff)
+     - 16.515 (ss)
+     - 20.353 (ff)
      - the lockup hop of chain 1
    * - ``clk_pat``, ``hclk``
-     - 35.420 (ss)
-     - 36.173 (ss)
+     - 36.204 (ss)
+     - 36.277 (ss)
      - setup of functional paths; no hold path
    * - ``clk_drain``, ``hclk``
-     - 17.278 (ss)
-     - 20.027 (ff)
+     - 16.265 (ss)
+     - 20.399 (ff)
      - the lockup hop of chain 0
 
-The chip's test clock distribution may therefore put up to 16.7 ns between any two clock ports in
+The chip's test clock distribution may therefore put up to 16.2 ns between any two clock ports in
 either direction. Capture cycles with ``scan_en`` at 0 are not a mode of the block; a test that
 pulses the test clock with ``scan_en`` low brings the functional paths between the trees back
 into play and needs the functional insertion table above.
@@ -431,7 +424,7 @@ drives 20 fF.
      - 0.0 ns
 
 In shift mode every functional port is timed to the test clock under the same 20 ns budget,
-although it carries no test data. In the release run every port meets its budget in both modes
+although it carries no test data. In the release 1.1 run every port meets its budget in both modes
 (on the first pass three ``ahb_hrdata`` outputs had missed by up to 0.175 ns at ss).
 
 Resets and test mode
@@ -503,24 +496,24 @@ may be joined as well, but the figure does not count on them.
      - Value
      - Run
    * - Static drop, VDD
-     - 7.72 mV, 0.48% (estimate)
-     - release run, 46892ed
+     - 7.51 mV, 0.47% (estimate)
+     - release 1.1 run, 2d4b6c1
    * - Static drop, VSS
-     - 7.71 mV, 0.48% (estimate)
-     - release run, 46892ed
+     - 7.50 mV, 0.47% (estimate)
+     - release 1.1 run, 2d4b6c1
    * - Power on the workload
-     - 141.5 mW (estimate)
-     - release run, 46892ed
+     - 139.0 mW (estimate)
+     - release 1.1 run, 2d4b6c1
    * - SRAM macros
      - 87.1 mW, of which 46.0 mW are the specification's per-macro figures and 41.1 mW the SRAM
        view's own
-     - release run, 46892ed
+     - release 1.1 run, 2d4b6c1
    * - Clock network, registers, other logic
-     - 23.7, 20.9 and 9.9 mW
-     - release run, 46892ed
+     - 22.0, 20.9 and 9.0 mW
+     - release 1.1 run, 2d4b6c1
    * - Leakage
      - 0.62 mW
-     - release run, 46892ed
+     - release 1.1 run, 2d4b6c1
 
 The power comes from the testbench's sustained workload (173.8 us) on the final netlist at ss,
 with the extracted parasitics and 5 mW per bitmap macro and 3 mW per record macro added to the
@@ -539,7 +532,7 @@ derate. These figures therefore rest on it and are estimates:
 
 * every path inside the block that starts or ends at an SRAM pin, in particular hold at the SRAM
   inputs at ff, for which the implementation plan keeps 100 ps of margin (section Budgets),
-* the power of the macros (41.1 mW of the 141.5 mW) and the static drop, which follows from the
+* the power of the macros (41.1 mW of the 139.0 mW) and the static drop, which follows from the
   power,
 * the SRAM clock pins' load in the insertion delay of ``clk_pat`` and ``clk_drain``.
 
@@ -555,24 +548,24 @@ Status
 
    * - Item
      - Limit
-     - Release run, commit 46892ed
+     - Release 1.1 run, commit 2d4b6c1
    * - Sign-off run, both modes, all corners
      - SIGNOFF PASS
-     - SIGNOFF FAIL (slack, record; electrical open)
+     - SIGNOFF PASS (``make signoff`` and ``--release``)
    * - Setup at ss, func
      - 0
-     - -0.478 ns, 9 endpoints
+     - +0.769 ns
    * - Hold, both modes, all corners
      - 0
-     - +0.033 ns at ff
-   * - ``clk_pat`` insertion at ss
-     - 3.5 ns
-     - 4.125 ns (clock report), 4.153 ns (views stage)
+     - +0.051 ns at ff
+   * - ``clk_pat`` insertion and skew at ss
+     - 3.5 ns, 0.6 ns
+     - 3.304 ns, 0.558 ns (clock report and views stage)
    * - Pins over the slew limit
      - none
-     - 94 at ss, 5 at tt
+     - none at any corner
    * - Views read back
      - every check
-     - all but one (hold in shift at ss, 5.6 ps off)
+     - every check
 
 The README lists each open item with its cause.

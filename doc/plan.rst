@@ -631,11 +631,14 @@ report: on the routed block with extracted parasitics for the limits, and at the
 the plan targets. At the global route the second release 1.1 attempt read clk_pat 3.153 ns and
 0.479 ns, clk_drain 2.988 ns and 0.144 ns, and hclk 2.966 ns and 0.132 ns (runs record *Release
 1.1, first attempts*). clk_pat's skew comes from the FIFO entries behind their clock gates, the
-earliest sinks, against the read-data registers of tile 0. Routed and extracted, the same tree
-read clk_pat 3.298 ns and 0.605 ns, clk_drain 3.062 ns and 0.327 ns, and hclk 3.000 ns and
-0.167 ns; the detailed route turned the two ends of clk_pat's spread round, so tile 0's
-read-data registers were then the earliest. The ECO gives a leaf whose registers all arrive more
-than 0.25 ns ahead of its clock's mean at ss a slower buffer or a delay cell (clk_pat and hclk).
+earliest sinks, against the read-data registers of tile 0. Routed and extracted, release 1.1
+reads clk_pat 3.304 ns and 0.558 ns, clk_drain 2.986 ns and 0.252 ns, and hclk 3.000 ns and
+0.169 ns (runs record *Release 1.1: make signoff from a clean checkout*). The ECO gives a clk_pat
+or hclk buffer leaf whose earliest register arrives more than 0.30 ns ahead of its clock's mean at
+ss (with the late derate) the clock or delay buffer that brings its registers nearest that mean,
+as long as the slew at their clock pins stays within 0.21 ns at ss; in release 1.1 it gave seven
+clk_pat leaves of one parent (``clk_pat_leaf16_259`` to ``_266``) a ``clkdlybuf4s25_2`` or
+``clkdlybuf4s18_2``.
 
 Hold budgets
 ~~~~~~~~~~~~
@@ -844,43 +847,44 @@ ff and one at tt are negative under the allowance alone and met under the flat d
 are classed as met. SRAM inputs at ff keep +0.064 ns with the 100 ps margin (``g_tile[2]``
 ``csb1``, an estimate), and the two scan hops +0.292 and +0.276 ns into their latches.
 
-Results on the release layout of commit ``46892ed`` (runs record *Release 1.0: make signoff from
-a clean checkout*), from the ``make hold-analysis`` of its ``make signoff``:
+Results on the release 1.1 layout (runs record *Release 1.1: make signoff from a clean
+checkout*), from the ``make hold-analysis`` of its ``make signoff``:
 
 =============  =========  ==========  ============  ====  =========  =====  =========  ===============
 Mode, corner   Analysed   Within      Behind hold   Real  Pessimism  Met    Worst,     Worst,
                           0.2 ns      cells                                 flat (ns)  allowance (ns)
 =============  =========  ==========  ============  ====  =========  =====  =========  ===============
-func, ff       8,169      6,929       751           0     0          8,169  +0.051     +0.038
-shift, ff      7,789      7,038       766           0     0          7,789  +0.050     +0.036
-func, tt       1,024      275         751           0     0          1,024  +0.118     +0.091
-shift, tt      1,045      281         766           0     0          1,045  +0.118     +0.091
+func, ff       7,647      6,671       469           0     0          7,647  +0.051     +0.042
+shift, ff      6,115      5,673       442           0     0          6,115  +0.051     +0.042
+func, tt       602        133         469           0     0          602    +0.124     +0.111
+shift, tt      516        74          442           0     0          516    +0.127     +0.115
 =============  =========  ==========  ============  ====  =========  =====  =========  ===============
 
-The records list 421 hold cells, all still in the layout, and no cell of another repair. No
-endpoint is negative under either derate or under the allowance alone. The worst check at ff in
-the functional mode is ``g_site[0].u_fifo.g_entry[1].stored[3]`` D: 0.341 ns of data path,
-0.215 ns of shared clock path, 0.948 and 1.112 ns of non-shared launch and capture path, and an
-allowance of 0.116 ns against 0.103 ns of flat clock derate. Sign-off's worst hold at ff is the
-same input, at +0.033 ns; the analysis extracts its parasitics in its own session, as above. In
-shift the worst at ff is ``u_regs.pin_mask[57]`` D (+0.050 ns), and at tt in both modes
-``g_tile[3].u_tile.e2_addr[2]`` D (+0.118 ns, +0.091 ns under the allowance).
+The records list 308 hold cells, all still in the layout (the analysis leaves out 44 listed cells
+of other repairs). No endpoint is negative under either derate or under the allowance alone. The worst
+check at ff in the functional mode is ``g_tile[1].u_tile.e4_fail[17]`` D under the flat derate
+(+0.051 ns: 0.202 ns of data path, 0.210 ns of shared clock path, 0.898 and 0.938 ns of
+non-shared launch and capture path), and ``g_tile[6].u_tile.write1_addr[3]`` SCD under the
+allowance (+0.042 ns, an allowance of 0.105 ns against 0.096 ns of flat clock derate), which is
+also the worst in shift at ff. At tt the worst are ``g_tile[1].u_tile.e4_fail[17]`` D (func,
++0.124 ns) and ``g_tile[6].u_tile.write2_word[16]`` SCD (shift, +0.127 ns). Sign-off's worst hold
+at ff is +0.051 ns in both modes.
 
 SRAM inputs at ff in the functional mode, 100 ps margin (estimate):
 
 ====================================  ===============  =============  ====================
 Macro                                 Worst input      Slack (ns)     With margin (ns)
 ====================================  ===============  =============  ====================
-``g_tile[0]``                         ``addr0[1]``     0.176          0.076
-``g_tile[1]``                         ``addr1[2]``     0.211          0.111
-``g_tile[2]``                         ``addr0[3]``     0.194          0.094
-``g_tile[3]``                         ``addr1[4]``     0.209          0.109
-``g_tile[4]``                         ``addr1[2]``     0.215          0.115
-``g_tile[5]``                         ``addr1[4]``     0.226          0.126
-``g_tile[6]``                         ``csb1``         0.324          0.224
-``g_tile[7]``                         ``addr1[1]``     0.316          0.216
-``u_record_buffer.u_ram_high``        ``addr1[0]``     0.279          0.179
-``u_record_buffer.u_ram_low``         ``addr1[2]``     0.357          0.257
+``g_tile[0]``                         ``addr1[7]``     0.315          0.215
+``g_tile[1]``                         ``addr1[7]``     0.386          0.286
+``g_tile[2]``                         ``addr1[6]``     0.188          0.088
+``g_tile[3]``                         ``addr1[6]``     0.272          0.172
+``g_tile[4]``                         ``addr0[8]``     0.208          0.108
+``g_tile[5]``                         ``addr0[2]``     0.215          0.115
+``g_tile[6]``                         ``addr1[1]``     0.354          0.254
+``g_tile[7]``                         ``addr1[1]``     0.289          0.189
+``u_record_buffer.u_ram_high``        ``addr1[0]``     0.261          0.161
+``u_record_buffer.u_ram_low``         ``addr1[1]``     0.341          0.241
 ====================================  ===============  =============  ====================
 
 Scan chain hops at ff, in the same form as above:
@@ -889,13 +893,13 @@ Scan chain hops at ff, in the same form as above:
 Chain  Hop                                     Tree means  At the hop  Into the    Out of the
                                                (ns)        (ns)        latch (ns)  latch (ns)
 =====  ======================================  ==========  ==========  ==========  ============
-0      hclk to clk_drain, ``scan_lockup_0_0``  +0.009      +0.166      +0.293      +20.026
-1      clk_drain to clk_pat,                   +0.059      +0.069      +0.276      +20.276
+0      hclk to clk_drain, ``scan_lockup_0_0``  +0.007      +0.017      +0.241      +20.399
+1      clk_drain to clk_pat,                   +0.086      +0.068      +0.278      +20.353
        ``scan_lockup_1_0``
 =====  ======================================  ==========  ==========  ==========  ============
 
-At tt the hops read +0.493 and +0.464 ns into their latches. The analysis was not run at ss,
-where the sign-off run found +0.341 ns (func) and +0.331 ns (shift) of hold slack.
+At tt the hops read +0.402 and +0.465 ns into their latches. The analysis was not run at ss,
+where the sign-off run found +0.342 ns (func) and +0.381 ns (shift) of hold slack.
 
 Floorplan
 ---------
@@ -1108,8 +1112,17 @@ cell, and the last delay buffer of each branch is then sized between ``clkbuf_2`
 their turns round the macros; on the release 1.0 layout the branches read within 0.22 ns of each
 other on placement estimates and 0.64 ns apart on the global route. The three clocks share one
 target. Shift mode no longer needs that, since hold at the scan flops' D pins is out of its
-timing and only the two lockup-latch hops cross trees, with half a shift period, but every
-routed layout so far was built with it.
+timing and only the two lockup-latch hops cross trees, with half a shift period. The trees stay
+balanced to one target all the same, because the chip's clock roots are balanced against the
+block's insertion delay (clk_pat against the pattern generator and comparators) and the port
+budgets count from each tree's mean: one target keeps the three means within 0.18 ns of each
+other at ss in release 1.1 (3.023, 2.851 and 2.923 ns), so that the top balances one figure, and
+it costs no buffer that the limits would not need anyway.
+
+The clock nets are routed in the same global and detailed route as the signal nets, not ahead of
+them; the flow has no step that routes a group of nets first. The balance is trimmed on the global
+route's parasitics of the clock nets and, after the detailed route, by the ECO's leaf delay
+buffers on extracted parasitics.
 
 ``clk_drain`` enters on the east edge beside the record macros and serves the buffer's read side
 and the drain port, but also registers as far as the south band. It has a trunk of its own down

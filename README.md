@@ -12,69 +12,75 @@ with a functional mode and a scan shift mode.
 
 ## Targets and results
 
-The block is released as 1.0, the layout of `make signoff` from a clean checkout of commit
-`46892ed` (runs record *Release 1.0: make signoff from a clean checkout*). The flow has changed
-since, towards release 1.1: the column channel is 240 um wide, each tile leaf of the clk_pat tree
-takes the tap of its own channel, the tree is balanced on global-route parasitics, the ECO times
-every round on extracted parasitics with the cut resistance, shift mode no longer times hold at
-the scan flops' D pins, the hand-off constraints are written for each corner, and the
-records-written counter counts a registered copy of `write_valid`. The second column gives the
-routed release 1.1 attempt 2 (runs record *Release 1.1, first attempts*), a trial run of that
-flow from an earlier commit in a working build folder, not a release. Figures that rest on the
-typical-only SRAM view (paths through the SRAMs, power, IR drop) are estimates.
+The block is released as 1.1, the layout of `make signoff` from a clean checkout of commit
+`2d4b6c1` with an empty build folder on 8 threads (runs record *Release 1.1: make signoff from a
+clean checkout*). Release 1.0 (commit `46892ed`) stays in the second column. Figures that rest on
+the typical-only SRAM view (paths through the SRAMs, power, IR drop) are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 attempt 2 | Run |
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
 | throughput | 1 vector per site per cycle | 1.000 | 1.000 | bench, test=workload |
-| size | about 38,000 cells, 11,000 flops (ceiling 68,000 cells) | 34,664 cells, 13,499 flops at synthesis; 51,925 cells routed | 34,795 cells, 13,500 flops at synthesis; 51,222 cells routed | synthesis report, sign-off run |
+| size | about 38,000 cells, 11,000 flops (ceiling 68,000 cells) | 34,795 cells, 13,500 flops at synthesis; 51,302 cells placed | 34,664 cells, 13,499 flops at synthesis; 51,925 cells routed | synthesis report, sign-off run |
 | utilization at global placement | 46% | 46.24% | 46.24% | utilization report |
-| utilization in the final layout | about 48% | 49.69% | 49.54% | utilization report |
+| utilization in the final layout | about 48% | 49.55% | 49.69% | utilization report |
 | outline | 1.2:1, wide to tall | die 2,921.0 x 2,439.84 um (7.127 mm2, the die area goal) | the same | sign-off run |
-| setup at ss, func | at least 0 | **-0.478 ns** (9 endpoints) | +0.782 ns | sign-off run |
-| setup, shift | at least 0 | +4.780 ns at ss | +6.024 ns at ss | sign-off run |
-| hold at ss, tt, ff, both modes | at least 0 | +0.341 / +0.105 / +0.033 ns (func) | +0.299 / +0.113 / +0.051 ns (both modes) | sign-off run |
-| hold report at tt, hold-fix cells | at least 0, at most 8% of standard-cell area | +0.118 ns, 0.56% | +0.113 ns, 0.41% | hold report |
-| hold analysis | no real violation | none; SRAM inputs +0.076 ns with the 0.1 ns margin (estimate) | none; SRAM inputs +0.088 ns (estimate) | hold analysis |
-| clk_pat insertion, skew at ss | 3.5 ns, 0.6 ns | **4.125 ns, 1.278 ns** | 3.298 ns, **0.605 ns** | clock report |
-| clk_drain insertion, skew at ss | 4.0 ns, 0.6 ns | 3.400 ns, 0.448 ns | 3.062 ns, 0.327 ns | clock report |
-| hclk insertion, skew at ss | 4.0 ns, 0.6 ns | 3.264 ns, 0.353 ns | 3.000 ns, 0.167 ns | clock report |
-| clock slew at register and macro clock pins, tt | 150 ps | 129 ps | 121 ps | clock report |
-| routing layers | signals met1 to met5 | routed clean, no antenna violation | routed clean, no antenna violation | sign-off run |
-| slew and capacitance | Liberty's and the SDC's limits | **94 pins over 0.75 ns at ss, 5 at tt** | **28 pins over 0.75 ns at ss**, none at tt or ff; capacitance met | sign-off run |
-| static IR drop | 3% per rail | 0.48% (estimate) | 0.47% (estimate) | sign-off run |
-| power at ss | | 141.5 mW (estimate) | 139.0 mW (estimate) | sign-off run |
+| setup at ss, func | at least 0 | +0.769 ns | **-0.478 ns** (9 endpoints) | sign-off run |
+| setup, shift | at least 0 | +5.999 ns at ss | +4.780 ns at ss | sign-off run |
+| hold at ss, tt, ff, func | at least 0 | +0.342 / +0.124 / +0.051 ns | +0.341 / +0.105 / +0.033 ns | sign-off run |
+| hold at ss, tt, ff, shift | at least 0 | +0.381 / +0.127 / +0.051 ns | +0.331 ns at ss | sign-off run |
+| hold report at tt, hold-fix cells | at least 0, at most 8% of standard-cell area | +0.124 ns (func), +0.127 ns (shift), 0.45% | +0.118 ns, 0.56% | hold report |
+| hold analysis | no real violation | none; SRAM inputs +0.088 ns with the 0.1 ns margin (estimate) | none; +0.076 ns (estimate) | hold analysis |
+| clk_pat insertion, skew at ss | 3.5 ns, 0.6 ns | 3.304 ns, 0.558 ns | **4.125 ns, 1.278 ns** | clock report |
+| clk_drain insertion, skew at ss | 4.0 ns, 0.6 ns | 2.986 ns, 0.252 ns | 3.400 ns, 0.448 ns | clock report |
+| hclk insertion, skew at ss | 4.0 ns, 0.6 ns | 3.000 ns, 0.169 ns | 3.264 ns, 0.353 ns | clock report |
+| clock slew at register and macro clock pins, tt | 150 ps | 142 ps | 129 ps | clock report |
+| routing layers | signals met1 to met5 | routed clean, no antenna violation | the same | sign-off run |
+| slew and capacitance | Liberty's and the SDC's limits | met at every corner in both modes (worst slew 0.567 ns at ss, an SRAM address pin) | **94 pins over 0.75 ns at ss, 5 at tt** | sign-off run |
+| static IR drop | 3% per rail | 0.47% (estimate) | 0.48% (estimate) | sign-off run |
+| power at ss | | 139.0 mW (estimate) | 141.5 mW (estimate) | sign-off run |
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | the same | sign-off run |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (survivors analysed in the implementation plan, Verification) | the same | sign-off run |
 | scan chains | 16, balanced within one flop | 16 chains of 843 or 844 flops, shift simulation passes | the same | make check-scan, make scan-sim |
-| skew between clock ports the top may add in shift | at least 0.3 ns each way (plan) | 0.037 ns at ff | 16.3 ns (lockup-latch hops) | views stage |
-| hand-off views | read back in the top level's tools | clean but shift hold at ss, 5.6 ps off | clean in all six mode and corner pairs | views read-back |
-| run time of `make signoff` | about 5 h | 4 h 44 min from a clean checkout (8 threads) | about 3 h 15 min in stages, beside other runs | release run, trial |
+| skew between clock ports the top may add in shift | at least 0.3 ns each way (plan) | 16.265 ns (lockup-latch hop of chain 0, ss) | 0.037 ns at ff | views stage |
+| hand-off views | read back in the top level's tools | clean in all six mode and corner pairs | shift hold at ss 5.6 ps off | views read-back |
+| run time of `make signoff` | about 5 h | 1 h 58 min from a clean checkout (8 threads) | 4 h 44 min | release run |
+
+The layout depends on the host. Two clean-checkout runs of the release flow on one machine, and
+the release run after them, wrote the same databases and netlists at every stage; the same flow
+on another machine of the same kind ended with setup at ss 36 ps lower (+0.733 ns), clk_pat at
+3.293 ns and 0.548 ns, and other antenna and ECO counts. Figures from another machine can differ
+by about that much. The cause found lies in the scan stitch (runs record, section *Why runs
+differed between machines*), and `signoff/pending` holds it.
 
 ## Status and release
 
-**The block is not signed off.** Release 1.0 stands; its sign-off runs ended `SIGNOFF FAIL` and,
-with pending rows and record renewed on its layout, `SIGNOFF OPEN flu (not signed off): 28 passed;
-open: slack, electrical` (runs record *Release 1.0*). Release 1.1 has not been built. The sign-off
-run on attempt 2's layout ended
+**Release 1.1 is signed off.** `make signoff` from a clean checkout of commit `2d4b6c1` with an
+empty build folder on 8 threads ended
 
-    SIGNOFF FAIL flu (not signed off): 27 passed; failed: slack, record; open: electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS flu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    all sign-off checks and reports passed or are pending
 
-with `slack` failing only on a pending setup row that had nothing under it any more and `record`
-on release 1.0's figures. The rows in `signoff/pending` now describe attempt 2:
+and `signoff run signoff/flu.toml --release` on the same build ended `SIGNOFF PASS flu: 30
+passed; not applicable: frozen, rebuilt, levels, faults` (runs record *Release 1.1: make signoff
+from a clean checkout*). The release commit's `signoff/pending` was empty. One row of the
+project's own stands in it since, `reproducibility`: the layout depends on the host (above), and
+the change to the scan stitch that removes the cause found is not in the release, because its
+layout stops the first antenna round with DRT-1231 (`runs/2026-12-22-stitch-order.patch`).
 
-- **slew**, 28 pins over 0.75 ns at ss in both modes (worst 0.845 ns), on signal nets that the
-  ECO repaired on estimates without a margin. The ECO now repairs with the global route's 20%
-  margin and checks slew after extraction (commit `acbf244`); no complete run has shown it yet,
-  and a run of it that was stopped in its second round read 59 pins over in the flow's own count
-  (all corners) after its first, more than before, with delay cells now on clock leaves.
-- **clk_pat skew** in the own clock report, 0.605 ns against 0.6 ns, from tile 0's read-data
-  registers to a FIFO entry behind its gate. The ECO now delays clk_pat leaves more than 0.25 ns
-  ahead of the mean; no complete run has shown it yet.
-- **reproducibility**: two runs of the release 1.0 flow on this machine wrote identical databases
-  through the antenna rounds, but a run on another machine of the same kind differed after the
-  detailed route, by 7 ps of setup at ss, 36 ps of clk_pat insertion and 20 ps of hold at tt in
-  the hold report. The figures above carry that spread; its cause was not found. Every stage now
-  writes the hashes of its databases and netlists into `build/flu/reports/stage_checksums.txt`.
+Changes since release 1.0:
+
+- the column channel is 240 um wide, taken from the west band, and each tile leaf of the clk_pat
+  tree takes the tap of its own channel; the branches are balanced on the global route's
+  parasitics of the clock nets (findings H in *Design review*);
+- the records-written counter counts a registered copy of `write_valid` (finding I);
+- the ECO routes, extracts with the cut resistance and times ss, tt and ff after each of up to
+  four rounds, resizes or buffers the drivers of pins that extraction finds over the slew limit,
+  and gives clk_pat and hclk leaves more than 0.30 ns ahead of the mean a slower buffer
+  (finding J);
+- the shift constraints take hold at the scan flops' D pins out of timing, with a proof
+  (`make shift-proof`), so the top may put 16 ns between the clock ports (finding K);
+- the hand-off constraints are written for each mode and corner (finding L);
+- each stage writes checksums of its databases and netlists (finding M).
 
 ## RTL freeze
 
