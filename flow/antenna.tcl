@@ -4,9 +4,10 @@ read_db $build/8_eco.odb
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/route_layers.tcl
+source flow/clip_edge_ends.tcl
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 
-# violating pins from the checker's report, as {net instance pin}
+# violating pins from the checker's report, as {net pin}, by name
 proc violations {report} {
     set count [check_antennas -report_file $report]
     set found {}
@@ -30,13 +31,16 @@ proc violations {report} {
     if {$count > 0 && ![llength $found]} {
         error "check_antennas found $count violations, none read from $report"
     }
-    return $found
+    return [lsort $found]
 }
 
 # Detailed route of the changed nets. When the router stops on a pin without an access point
 # (DRT-1231), the wires of that pin's net are removed too and the route runs again.
 proc route_changed {report} {
     for {set try 0} {$try < 6} {incr try} {
+        foreach end [extend_clip_edge_ends] {
+            puts "cut wire end extended: $end"
+        }
         if {![catch {tee -variable output [list detailed_route -output_drc $report \
                 -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]} error]} {
             return

@@ -24,6 +24,7 @@ foreach {corner lib} [list ss $::env(LIB_SS) tt $::env(LIB_TT) ff $::env(LIB_FF)
 read_db $build/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 source flow/net_names.tcl
+source flow/clip_edge_ends.tcl
 if {$renamed > 0} {
     write_db $build/$::env(ECO_INPUT)_named.odb
     set input $build/$::env(ECO_INPUT)_named.odb
@@ -43,6 +44,9 @@ if {!$::env(ECO_REPAIR)} {
 # (DRT-1231), the wires of that pin's net are removed too and the route runs again.
 proc route_changed {report} {
     for {set try 0} {$try < 6} {incr try} {
+        foreach end [extend_clip_edge_ends] {
+            puts "cut wire end extended: $end"
+        }
         if {![catch {tee -variable output [list detailed_route -output_drc $report \
                 -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]} error]} {
             return
@@ -309,7 +313,7 @@ proc slew_violators {} {
     if {[dict size $found] != $count} {
         error "the slew report names [dict size $found] pins and the count is $count"
     }
-    return [dict keys $found]
+    return [lsort [dict keys $found]]
 }
 proc stronger_cell {master} {
     if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {

@@ -50,7 +50,7 @@ lassign $counts listed_unannotated listed_partial
 if {$listed_unannotated != $unannotated || $listed_partial < $partial} {
     error "the annotation report counts $unannotated and $partial drivers and lists $listed_unannotated and $listed_partial names"
 }
-foreach net [dict keys $open] {
+foreach net [lsort [dict keys $open]] {
     puts "open net $net"
 }
 puts "open nets: [dict size $open] ($unannotated unannotated and $partial partly annotated drivers)"

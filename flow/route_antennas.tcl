@@ -4,6 +4,7 @@ set build $::env(FLU_BUILD)
 read_db $build/7_1_route.odb
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/route_layers.tcl
+source flow/clip_edge_ends.tcl
 
 # Diodes added after detailed routing need another routing pass each.
 # The global router inside antenna repair stopped with GRT-0183 (heap underflow) on a net next to
@@ -19,6 +20,9 @@ while {[check_antennas -report_file $build/reports/route_antennas_$round.txt] &&
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
     global_connect
+    foreach end [extend_clip_edge_ends] {
+        puts "cut wire end extended: $end"
+    }
     detailed_route \
         -output_drc $build/reports/route_drc.rpt \
         -droute_end_iter $::env(DRT_END_ITERATION) \

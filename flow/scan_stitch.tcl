@@ -156,9 +156,10 @@ proc snake {units start} {
     foreach unit $units band_index $bands {
         set order [dict get $rank $band_index]
         set x [lindex $unit 1]
-        lappend keyed [list $unit $order [expr {($order % 2 == 0) == ($horizontal eq "west") ? $x : -$x}]]
+        lappend keyed [list $unit $order [expr {($order % 2 == 0) == ($horizontal eq "west") ? $x : -$x}] \
+            [[lindex $unit 0 0] getName]]
     }
-    return [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $item 0}]
+    return [lmap item [lsort -integer -index 1 [lsort -real -index 2 [lsort -index 3 $keyed]]] {lindex $item 0}]
 }
 
 # one tour per domain, each starting where the previous one ended
@@ -365,7 +366,14 @@ puts $report "scan enable through [llength $branches] branch and [llength $leave
 
 # tie cells left without a load
 set removed 0
-foreach tie [lsort -unique $ties] {
+# The ties are taken in the order in which stitching met them, each once. Sorting their handles
+# would order them by memory address, which differs between hosts, and the order of removal
+# decides the ids that later objects take.
+set unique_ties {}
+foreach tie $ties {
+    dict set unique_ties [$tie getName] $tie
+}
+foreach tie [dict values $unique_ties] {
     set used 0
     foreach iterm [$tie getITerms] {
         set net [$iterm getNet]

@@ -28,5 +28,9 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-result.write(out_file)
+# GDS without time stamps, so that two streams of one layout are equal byte for byte
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print(f"wrote {out_file} with {result.cells()} cells")
