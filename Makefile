@@ -29,8 +29,9 @@ ci-checks: fourstate fourstate-bad
 	$(MAKE) --no-print-directory check-constraints-bad
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-scan-bad
-	$(MAKE) --no-print-directory shift-proof SHIFT_PROOF_ODB=$(FLU_BUILD)/4_stitch.odb
-	$(MAKE) --no-print-directory shift-proof-bad SHIFT_PROOF_ODB=$(FLU_BUILD)/4_stitch.odb
+	$(MAKE) --no-print-directory shift-proof SHIFT_PROOF_ODB=$(FLU_BUILD)/4_spares.odb
+	$(MAKE) --no-print-directory shift-proof-bad SHIFT_PROOF_ODB=$(FLU_BUILD)/4_spares.odb
+	$(MAKE) --no-print-directory rebuild-check-bad
 
 # the three parts share the machine: 8 flow threads, 6 for the benches, 2 for the proof
 ci:
@@ -39,6 +40,7 @@ ci:
 
 # the stitched database and its chain listing come from the stitch stage
 $(FLU_BUILD)/4_stitch.odb $(FLU_BUILD)/reports/scan_chains.txt: $(FLU_BUILD)/4_stitch.stamp ;
+$(FLU_BUILD)/4_spares.odb: $(FLU_BUILD)/4_spares.stamp ;
 
 # proof that the scan flops' D pins need no hold check in shift
 SHIFT_PROOF_ODB ?= $(FLU_BUILD)/final.odb
@@ -87,3 +89,36 @@ shift-proof-bad: $(SHIFT_PROOF_ODB)
 	    || { echo "not caught: D through sdfrbp_1"; exit 1; }
 	@grep -h '^FAIL' $(SHIFT_PROOF_BAD)/layout.log $(SHIFT_PROOF_BAD)/liberty.log
 	@echo "the shift proof failed on the bad inputs, as it must"
+
+# rebuild against the released checksums
+# An ECO starts only from a rebuild whose every stage equals the release, so the build at hand is
+# compared as it stands and nothing is rebuilt first.
+RELEASE_CHECKSUMS ?= signoff/release_checksums.txt
+REBUILD_CHECK_LOG := $(FLU_BUILD)/logs/rebuild_check_bad
+
+.PHONY: rebuild-check rebuild-check-bad
+
+rebuild-check:
+	@$(PYTHON) scripts/compare_checksums.py $(RELEASE_CHECKSUMS) $(FLU_BUILD)/reports/stage_checksums.txt
+
+# The bad rebuild has another stitched database, lacks the antenna stage's database and lists a
+# GDS that the release lacks, and the unparsed copy has one hash cut short. The target succeeds
+# only when the comparison fails on each.
+REBUILD_CHECK_BAD_ITEMS := '^4_stitch differs$$' '^  4_stitch.odb: released d78778a94c16, rebuilt 3f5ef6a353d1$$' \
+    '^  8_antenna.odb: released 74830250fa9c, missing in the rebuild$$' '^  final.gds: not in the release' \
+    '^rebuild differs from the released checksums at 4_stitch (first)$$'
+
+rebuild-check-bad:
+	@mkdir -p $(FLU_BUILD)/logs
+	@$(PYTHON) scripts/compare_checksums.py tests/cases/checksums_release_1_1.txt tests/cases/checksums_bad.txt \
+	    > $(REBUILD_CHECK_LOG).log; status=$$?; \
+	[ $$status = 1 ] || { cat $(REBUILD_CHECK_LOG).log; echo "the comparison ended with $$status on the bad rebuild"; exit 1; }; \
+	for item in $(REBUILD_CHECK_BAD_ITEMS); do \
+	    grep -q "$$item" $(REBUILD_CHECK_LOG).log || { echo "not caught: $$item"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/compare_checksums.py tests/cases/checksums_release_1_1.txt tests/cases/checksums_unparsed.txt \
+	    > $(REBUILD_CHECK_LOG)_unparsed.log; status=$$?; \
+	[ $$status = 2 ] || { cat $(REBUILD_CHECK_LOG)_unparsed.log; echo "the comparison ended with $$status on an unparsed line"; exit 1; }; \
+	grep -q 'checksums_unparsed.txt:6: unparsed line' $(REBUILD_CHECK_LOG)_unparsed.log || { echo "not caught: unparsed line"; exit 1; }
+	@grep -h -v ' equal$$' $(REBUILD_CHECK_LOG).log $(REBUILD_CHECK_LOG)_unparsed.log
+	@echo "the comparison failed on the bad checksums, as it must"

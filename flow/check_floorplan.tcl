@@ -324,20 +324,25 @@ foreach bterm [$block getBTerms] {
 judge pins [expr {[llength $misplaced] == 0 && $counted > 0}] \
     "$counted signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 9]"
 
-# scan: every flop a scan flop, chain count, balance once stitched
+# scan: every flop a scan flop apart from the spares, chain count, balance once stitched
+# Spare flops stay outside the chains, so a register made from one is not scanned.
 set plain 0
+set spare_flops 0
 set scan_flops {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__s?e?df} $master]} {
         if {[string match sky130_fd_sc_hd__sdf* $master]} {
             lappend scan_flops $inst
+        } elseif {[string match spare_* [$inst getName]]} {
+            incr spare_flops
         } else {
             incr plain
         }
     }
 }
-judge scan_flops [expr {$plain == 0 && [llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $plain plain"
+judge scan_flops [expr {$plain == 0 && [llength $scan_flops] > 0}] \
+    "[llength $scan_flops] scan flops, $plain plain, $spare_flops spare flops outside the chains"
 judge scan_chains [expr {$::env(SCAN_CHAINS) == $scan_chains}] "$::env(SCAN_CHAINS) chains in the settings"
 set stitched 0
 foreach inst $scan_flops {

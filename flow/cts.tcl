@@ -171,7 +171,7 @@ proc split_sinks {sinks size {diameter 1e9}} {
     set points {}
     foreach sink $sinks {
         lassign [$sink getAvgXY] found x y
-        lappend points [list $sink $x $y]
+        lappend points [list $sink $x $y [[$sink getInst] getName]/[[$sink getMTerm] getName]]
     }
     set x_values [lmap point $points {lindex $point 1}]
     set y_values [lmap point $points {lindex $point 2}]
@@ -180,7 +180,7 @@ proc split_sinks {sinks size {diameter 1e9}} {
     if {[llength $sinks] <= $size && max($x_spread, $y_spread) <= $diameter * $::dbu} {
         return [list $sinks]
     }
-    set sorted [lsort -integer -index [expr {$x_spread >= $y_spread ? 1 : 2}] $points]
+    set sorted [lsort -integer -index [expr {$x_spread >= $y_spread ? 1 : 2}] [lsort -index 3 $points]]
     set count [expr {int(ceil([llength $sinks] / double($size)))}]
     set cut [expr {$count > 1 ? int(round([llength $sinks] * ($count / 2) / double($count))) : [llength $sinks] / 2}]
     set low [lmap point [lrange $sorted 0 [expr {$cut - 1}]] {lindex $point 0}]
@@ -255,6 +255,37 @@ foreach clock $::env(CTS_CLOCKS) {
     set root_net [add_net ${clock}_root]
     [output_of $root] connect $root_net
 
+    # A spare group flop joins the tree group of the nearest ungated register of its clock, so
+    # that a group beside a macro leaf's registers does not get a branch of its own.
+    set anchors {}
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {![string match spare_* [$inst getName]] && [is_register [$inst getMaster]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend anchors [list [$inst getName] $x $y]
+        }
+    }
+    set anchors [lsort -index 0 $anchors]
+    set followers {}
+    set anchor_of {}
+    foreach iterm $sinks {
+        set name [[$iterm getInst] getName]
+        if {![regexp {^spare_.*_flop_[ab]$} $name] || ![llength $anchors]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set nearest ""
+        foreach anchor $anchors {
+            set gap [expr {abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y)}]
+            if {$nearest eq "" || $gap < $nearest_gap} {
+                set nearest $anchor
+                set nearest_gap $gap
+            }
+        }
+        dict lappend followers [lindex $nearest 0] $name
+        dict set anchor_of $name [lrange $nearest 1 2]
+    }
+
     # macro leaves
     set claimed {}
     set sink_set {}
@@ -289,11 +320,19 @@ foreach clock $::env(CTS_CLOCKS) {
         foreach entry [lsort -index 0 -decreasing $ports] {
             lassign $entry port iterm inputs outputs
             set members [list $iterm]
-            foreach register [concat [registers_through $inputs in] [registers_through $outputs out]] {
-                set name [$register getName]
+            set spare_names {}
+            if {[regexp {g_tile\\?\[(\d+)\\?\]} $macro -> tile]} {
+                set spare_names [list spare_tile${tile}_port${port}_flop]
+            }
+            foreach name [concat $spare_names \
+                    [lmap register [concat [registers_through $inputs in] [registers_through $outputs out]] {$register getName}]] {
                 if {[dict exists $sink_set $name] && ![dict exists $claimed $name]} {
                     dict set claimed $name 1
                     lappend members [dict get $sink_set $name]
+                    foreach follower [expr {[dict exists $followers $name] ? [dict get $followers $name] : {}}] {
+                        dict set claimed $follower 1
+                        lappend members [dict get $sink_set $follower]
+                    }
                 }
             }
             set name ${clock}_leaf[dict size $groups]
@@ -332,6 +371,9 @@ foreach clock $::env(CTS_CLOCKS) {
             continue
         }
         lassign [$iterm getAvgXY] found x y
+        if {[dict exists $anchor_of [[$iterm getInst] getName]]} {
+            lassign [dict get $anchor_of [[$iterm getInst] getName]] x y
+        }
         set kind [expr {[string match *clkp* [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
         dict lappend branches "[nearest_level $y] [segment_of $x] $kind" $iterm
     }

@@ -2,6 +2,48 @@ set build $::env(FLU_BUILD)
 
 read_db $build/8_antenna.odb
 
+# spare diodes in the filler area
+# Every fourth row takes an unconnected diode in the first free gap after each 200 um, so that a
+# metal-only change can mend an antenna by connecting one instead of adding a cell.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set pitch [expr {$::env(SPARE_DIODE_PITCH) * [$block getDbUnitsPerMicron]}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set used {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_levels [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+set diodes 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    if {[lsearch -sorted -integer $row_levels $y] % $::env(SPARE_DIODE_ROWS) != 0} {
+        continue
+    }
+    set spans [lsort -integer -index 0 [expr {[dict exists $used $y] ? [dict get $used $y] : {}}]]
+    for {set mark [expr {[$box xMin] + $pitch / 2}]} {$mark < [$box xMax]} {incr mark $pitch} {
+        set gap_start [$box xMin]
+        foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span span_start span_end
+            set start [expr {max($gap_start, [$box xMin] + ($mark - [$box xMin] + $site - 1) / $site * $site)}]
+            if {min($span_start, [$box xMax]) - $start >= [$diode getWidth]} {
+                set inst [odb::dbInst_create $block $diode spare_fill_diode_$diodes]
+                incr diodes
+                $inst setOrient [$row getOrient]
+                $inst setLocation $start $y
+                $inst setPlacementStatus FIRM
+                lappend spans [list $start [expr {$start + [$diode getWidth]}]]
+                set spans [lsort -integer -index 0 $spans]
+                break
+            }
+            set gap_start [expr {max($gap_start, $span_end)}]
+        }
+    }
+}
+puts "spare diodes in the filler area: $diodes"
+
 # filler
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

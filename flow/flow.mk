@@ -3,6 +3,7 @@ FLOW_THREADS := 8
 
 export FLU_BUILD
 export FLOW_THREADS
+export PYTHONHASHSEED := 0
 
 # kit
 KIT := $(FLU_BUILD)/kit
@@ -51,6 +52,13 @@ export TAP_DISTANCE ?= 14
 # scan
 export SCAN_CHAINS ?= 16
 
+# spare cells
+# Groups are sited for a reach of 240 um, so that every register stays within the 300 um of the
+# plan after legalization and repair move it.
+export SPARE_REACH ?= 240
+export SPARE_GRID ?= 150
+export SPARE_LEAF_OFFSET ?= 15
+
 # placement
 export PLACE_DENSITY ?= 0.40
 export GPL_TIMING_DRIVEN ?= 0
@@ -76,14 +84,23 @@ export SHIFT_SDC := constraints/flu_shift.sdc
 stage_key = $(firstword $(shell { cat $(1) 2>/dev/null; echo '$(2)'; } | sha256sum))
 
 # stage checksums
-# Each stage's databases and netlists are hashed into reports/stage_checksums.txt, one line a
-# file, so that two runs of one commit can be compared stage by stage. GDS and SPEF files carry
-# dates and are left out.
+# Each stage's databases, netlists, GDS and parasitics are hashed into reports/stage_checksums.txt,
+# one line a file, so that a rebuild can be compared with the release stage by stage. OpenROAD
+# writes the wall clock into the *DATE line of every SPEF, so a SPEF is hashed without that line.
 record_checksums = { sed -i '/^$(1) /d' $(FLU_BUILD)/reports/stage_checksums.txt 2>/dev/null; \
     find $(FLU_BUILD) -maxdepth 2 -type f -newer $(FLU_BUILD)/logs/$(1).start \
-        \( -name '*.odb' -o -name '*.v' -o -name '*.def' \) | LC_ALL=C sort | \
-    while read -r file; do echo "$(1) $$(sha256sum < $$file | cut -c1-64) $${file\#$(FLU_BUILD)/}"; done \
-        >> $(FLU_BUILD)/reports/stage_checksums.txt; }
+        \( -name '*.odb' -o -name '*.v' -o -name '*.def' -o -name '*.gds' -o -name '*.spef' \) | LC_ALL=C sort | \
+    while read -r file; do \
+        case $$file in *.spef) digest=$$(sed '/^\*DATE /d' $$file | sha256sum) ;; *) digest=$$(sha256sum < $$file) ;; esac; \
+        echo "$(1) $${digest%% *} $${file\#$(FLU_BUILD)/}"; \
+    done >> $(FLU_BUILD)/reports/stage_checksums.txt; }
+
+# spare listing of a stage's database, compared with the one written where the spares were placed
+# Filler diodes join at the finish and are left out of the comparison.
+spare_listing = { SPARE_LIST_ODB=$(FLU_BUILD)/$(or $(2),$(1)).odb SPARE_LIST_OUT=$(FLU_BUILD)/reports/spares_$(1).txt \
+    SPARE_LIST_LEAVES=$(if $(filter 4_% 5_%,$(1)),0,1) $(OPENROAD) flow/spare_list.tcl && \
+    diff <(grep -v '^spare_fill_' $(FLU_BUILD)/reports/spares_4_spares.txt) \
+        <(grep -v '^spare_fill_' $(FLU_BUILD)/reports/spares_$(1).txt) && echo "spare listing of $(1) unchanged"; }
 
 define run_stage
 	@mkdir -p $(FLU_BUILD)/logs $(FLU_BUILD)/reports
@@ -111,10 +128,11 @@ FLOORPLAN_KEY := $(call stage_key,flow/floorplan.tcl,$(SYNTH_KEY) $(OPENROAD_VER
 SCAN_KEY := $(call stage_key,flow/scan.tcl flow/corners.tcl,$(FLOORPLAN_KEY) $(SCAN_CHAINS))
 GPL_KEY := $(call stage_key,flow/global_place.tcl flow/corners.tcl $(FUNC_SDC),$(SCAN_KEY) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(RECORD_FENCE))
 STITCH_KEY := $(call stage_key,flow/scan_stitch.tcl,$(GPL_KEY))
-PLACE_KEY := $(call stage_key,flow/place.tcl flow/sram_buffers.tcl flow/corners.tcl $(FUNC_SDC),$(STITCH_KEY) $(SETUP_MARGIN) \
+SPARES_KEY := $(call stage_key,flow/spares.tcl,$(STITCH_KEY) $(SPARE_REACH) $(SPARE_GRID) $(SPARE_LEAF_OFFSET))
+PLACE_KEY := $(call stage_key,flow/place.tcl flow/sram_buffers.tcl flow/corners.tcl $(FUNC_SDC),$(SPARES_KEY) $(SETUP_MARGIN) \
     $(SRAM_BUFFER_DISTANCE) $(SRAM_BUFFER_CELL) $(SLEW_MARGIN) $(CAP_MARGIN))
 
-.PHONY: FORCE synth floorplan scan global-place stitch place ci-flow flow-early check-constraints check-constraints-bad \
+.PHONY: FORCE synth floorplan scan global-place stitch spares place ci-flow flow-early check-constraints check-constraints-bad \
     check-floorplan check-floorplan-bad flow-image
 
 synth: $(FLU_BUILD)/1_synth.stamp
@@ -122,6 +140,7 @@ floorplan: $(FLU_BUILD)/2_floorplan.stamp
 scan: $(FLU_BUILD)/3_scan.stamp
 global-place: $(FLU_BUILD)/4_global_place.stamp
 stitch: $(FLU_BUILD)/4_stitch.stamp
+spares: $(FLU_BUILD)/4_spares.stamp
 place: $(FLU_BUILD)/5_place.stamp
 
 $(FLU_BUILD)/0_kit.stamp: FORCE
@@ -154,14 +173,18 @@ $(FLU_BUILD)/4_global_place.stamp: FORCE $(FLU_BUILD)/3_scan.stamp
 $(FLU_BUILD)/4_stitch.stamp: FORCE $(FLU_BUILD)/4_global_place.stamp
 	$(call run_stage,$@,$(STITCH_KEY),$(OPENROAD) flow/scan_stitch.tcl)
 
-$(FLU_BUILD)/5_place.stamp: FORCE $(FLU_BUILD)/4_stitch.stamp
-	$(call run_stage,$@,$(PLACE_KEY),$(OPENROAD) flow/place.tcl)
+# fixed spare groups beside the register clusters, outside the chains
+$(FLU_BUILD)/4_spares.stamp: FORCE $(FLU_BUILD)/4_stitch.stamp
+	$(call run_stage,$@,$(SPARES_KEY),{ $(OPENROAD) flow/spares.tcl && $(call spare_listing,4_spares); })
+
+$(FLU_BUILD)/5_place.stamp: FORCE $(FLU_BUILD)/4_spares.stamp
+	$(call run_stage,$@,$(PLACE_KEY),{ $(OPENROAD) flow/place.tcl && $(call spare_listing,5_place); })
 
 # checks of the placed design
-CHECK_ODB ?= $(FLU_BUILD)/4_stitch.odb
+CHECK_ODB ?= $(FLU_BUILD)/4_spares.odb
 UNMATCHED := not found\.$$|no valid objects
 
-check-constraints: $(FLU_BUILD)/4_stitch.stamp
+check-constraints: $(FLU_BUILD)/4_spares.stamp
 	@for mode in func shift; do \
 	    log=$(FLU_BUILD)/logs/check_constraints_$$mode.log; \
 	    CHECK_ODB=$(CHECK_ODB) CHECK_SDC=constraints/flu_$$mode.sdc $(OPENROAD) flow/check_constraints.tcl > $$log 2>&1 \
@@ -172,7 +195,7 @@ check-constraints: $(FLU_BUILD)/4_stitch.stamp
 
 # The bad constraints name a port that does not exist and leave every output without a delay.
 # The target succeeds only when the check fails on both.
-check-constraints-bad: $(FLU_BUILD)/4_stitch.stamp
+check-constraints-bad: $(FLU_BUILD)/4_spares.stamp
 	@log=$(FLU_BUILD)/logs/check_constraints_bad.log; \
 	if CHECK_ODB=$(CHECK_ODB) CHECK_SDC=tests/cases/constraints_bad.sdc $(OPENROAD) flow/check_constraints.tcl \
 	        > $$log 2>&1; then \
@@ -182,10 +205,10 @@ check-constraints-bad: $(FLU_BUILD)/4_stitch.stamp
 	grep 'unconstrained endpoints' $$log || { echo "not caught: unconstrained endpoints"; exit 1; }; \
 	echo "the constraint check failed on the bad constraints, as it must"
 
-flow-early: $(FLU_BUILD)/4_stitch.stamp
+flow-early: $(FLU_BUILD)/4_spares.stamp
 	signoff run signoff/flu.toml --early $(CHECK_ODB) --out build/signoff/flu.early
 
-check-floorplan: $(FLU_BUILD)/4_stitch.stamp
+check-floorplan: $(FLU_BUILD)/4_spares.stamp
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) flow/check_floorplan.tcl > $(FLU_BUILD)/logs/check_floorplan.log 2>&1 \
 	    || { grep -E '^(FAIL|NOTE)|Error' $(FLU_BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|NOTE|floorplan check)|utilization' $(FLU_BUILD)/logs/check_floorplan.log

@@ -62,6 +62,8 @@ export ECO_SKEW_SLEW ?= 0.21
 export ECO_ROUNDS ?= 4
 
 # finish and views
+export SPARE_DIODE_PITCH ?= 200
+export SPARE_DIODE_ROWS ?= 4
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export PHYSICAL_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_1 $(FILL_CELLS)
 export SC_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
@@ -80,11 +82,12 @@ CTS_KEY := $(call stage_key,flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl flo
 GRT_KEY := $(call stage_key,flow/global_route.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC),$(CTS_KEY) \
     $(GRT_ADJUSTMENTS) $(GRT_ITERATIONS) $(GRT_ANTENNA_ITERATIONS) $(GRT_ANTENNA_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 DETAIL_ROUTE_KEY := $(call stage_key,flow/route.tcl flow/route_layers.tcl,$(GRT_KEY) $(DRT_END_ITERATION))
-ROUTE_KEY := $(call stage_key,flow/route_antennas.tcl flow/route_layers.tcl,$(DETAIL_ROUTE_KEY))
-ECO_KEY := $(call stage_key,flow/eco.tcl flow/net_names.tcl flow/open_nets.tcl flow/extract.tcl flow/cut_resistance.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_BUFFER) \
+ROUTE_KEY := $(call stage_key,flow/route_antennas.tcl flow/clip_edge_ends.tcl flow/route_layers.tcl,$(DETAIL_ROUTE_KEY))
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/clip_edge_ends.tcl flow/net_names.tcl flow/open_nets.tcl flow/extract.tcl flow/cut_resistance.tcl flow/route_layers.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_KEY) $(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_BUFFER) \
     $(ECO_SKEW_CLOCKS) $(ECO_SKEW_EARLY) $(ECO_SKEW_SLEW))
-ANTENNA_KEY := $(call stage_key,flow/antenna.tcl flow/antenna_route.sh flow/open_nets.tcl flow/extract.tcl flow/cut_resistance.tcl flow/corners.tcl flow/route_layers.tcl,$(ECO_KEY))
+ANTENNA_KEY := $(call stage_key,flow/antenna.tcl flow/clip_edge_ends.tcl flow/antenna_route.sh flow/open_nets.tcl flow/extract.tcl flow/cut_resistance.tcl flow/corners.tcl flow/route_layers.tcl,$(ECO_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt,$(ANTENNA_KEY) $(FILL_CELLS) \
+    $(SPARE_DIODE_PITCH) $(SPARE_DIODE_ROWS) \
     $(KLAYOUT_VERSION))
 VIEWS_KEY := $(call stage_key,flow/views.sh flow/views.tcl flow/cut_resistance.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/abstract.tcl \
     scripts/views_readback.sh scripts/views_readback_lef.tcl scripts/views_readback_gds.py scripts/views_readback_sta.tcl \
@@ -92,7 +95,7 @@ VIEWS_KEY := $(call stage_key,flow/views.sh flow/views.tcl flow/cut_resistance.t
 
 .PHONY: cts global-route route eco antenna finish views signoff clock-report clock-report-global-route clock-tree-image \
     hold-report utilization-report \
-    clock-report-bad hold-report-bad utilization-report-bad
+    clock-report-bad hold-report-bad utilization-report-bad spares spares-bad
 
 cts: $(FLU_BUILD)/6_cts.stamp
 global-route: $(FLU_BUILD)/7_global_route.stamp
@@ -104,32 +107,33 @@ views: $(FLU_BUILD)/10_views.stamp
 
 # the tree with repair in the functional mode, then hold repair in the shift mode
 $(FLU_BUILD)/6_cts.stamp: FORCE $(FLU_BUILD)/5_place.stamp
-	$(call run_stage,$@,$(CTS_KEY),{ $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_shift.tcl; })
+	$(call run_stage,$@,$(CTS_KEY),{ $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_shift.tcl && $(call spare_listing,6_cts); })
 
 # global route with repair and antenna diodes, then the detailed route from the saved guides
 $(FLU_BUILD)/7_global_route.stamp: FORCE $(FLU_BUILD)/6_cts.stamp
-	$(call run_stage,$@,$(GRT_KEY),$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,$@,$(GRT_KEY),{ $(OPENROAD) flow/global_route.tcl && $(call spare_listing,7_global_route); })
 
 $(FLU_BUILD)/7_1_route.stamp: FORCE $(FLU_BUILD)/7_global_route.stamp
-	$(call run_stage,$@,$(DETAIL_ROUTE_KEY),$(OPENROAD) flow/route.tcl)
+	$(call run_stage,$@,$(DETAIL_ROUTE_KEY),{ $(OPENROAD) flow/route.tcl && $(call spare_listing,7_1_route); })
 
 # antenna rounds on the detailed route, each with a diode repair and another detailed route
 $(FLU_BUILD)/7_route.stamp: FORCE $(FLU_BUILD)/7_1_route.stamp
-	$(call run_stage,$@,$(ROUTE_KEY),$(OPENROAD) flow/route_antennas.tcl)
+	$(call run_stage,$@,$(ROUTE_KEY),{ $(OPENROAD) flow/route_antennas.tcl && $(call spare_listing,7_route); })
 
 # The functional mode first, with slew, skew, setup and hold, then hold in the shift mode. Each
 # session routes the nets that it changed, so that the next one times routed wires.
 $(FLU_BUILD)/8_eco.stamp: FORCE $(FLU_BUILD)/7_route.stamp
 	$(call run_stage,$@,$(ECO_KEY),{ \
 	    ECO_MODE=func ECO_FIRST=1 ECO_ROUTE=1 ECO_INPUT=7_route ECO_OUTPUT=8_1_eco $(OPENROAD) flow/eco.tcl && \
-	    ECO_MODE=shift ECO_FIRST=1 ECO_ROUTE=1 ECO_INPUT=8_1_eco ECO_OUTPUT=8_eco $(OPENROAD) flow/eco.tcl; })
+	    ECO_MODE=shift ECO_FIRST=1 ECO_ROUTE=1 ECO_INPUT=8_1_eco ECO_OUTPUT=8_eco $(OPENROAD) flow/eco.tcl && \
+	    $(call spare_listing,8_eco); })
 
 # a second diode at each pin that still breaks an antenna rule
 $(FLU_BUILD)/8_antenna.stamp: FORCE $(FLU_BUILD)/8_eco.stamp
-	$(call run_stage,$@,$(ANTENNA_KEY),FLU_BUILD=$(FLU_BUILD) flow/antenna_route.sh $(OPENROAD))
+	$(call run_stage,$@,$(ANTENNA_KEY),{ FLU_BUILD=$(FLU_BUILD) flow/antenna_route.sh $(OPENROAD) && $(call spare_listing,8_antenna); })
 
 $(FLU_BUILD)/9_finish.stamp: FORCE $(FLU_BUILD)/8_antenna.stamp
-	$(call run_stage,$@,$(FINISH_KEY),QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,$@,$(FINISH_KEY),{ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl && $(call spare_listing,9_finish,final); })
 
 # Each corner's timing view is written in a session of its own, since a session with several
 # corners gives every view the slow corner's clock-to-output. The views are then read back.
@@ -208,9 +212,16 @@ hold-report: $(FLU_BUILD)/9_finish.stamp
 	done; exit $$status
 
 utilization-report: $(FLU_BUILD)/9_finish.stamp
-	UTILIZATION_PLACED_ODB=$(FLU_BUILD)/4_global_place.odb UTILIZATION_FINAL_ODB=$(FLU_BUILD)/final.odb \
-	    $(OPENROAD) scripts/utilization_report.tcl > $(REPORT_LOGS)/utilization_report.log 2>&1; status=$$?; \
+	UTILIZATION_PLACED_ODB=$(FLU_BUILD)/4_global_place.odb UTILIZATION_SPARES_ODB=$(FLU_BUILD)/4_spares.odb \
+	    UTILIZATION_FINAL_ODB=$(FLU_BUILD)/final.odb $(OPENROAD) scripts/utilization_report.tcl > $(REPORT_LOGS)/utilization_report.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|global|final|utilization)|Error' $(REPORT_LOGS)/utilization_report.log; exit $$status
+
+# every spare cell of the final layout with its place, zone and clock, by zone
+spares: $(FLU_BUILD)/9_finish.stamp
+	@mkdir -p $(REPORT_LOGS)
+	SPARE_LIST_ODB=$(FLU_BUILD)/final.odb SPARE_LIST_OUT=$(FLU_BUILD)/reports/spares.txt SPARE_LIST_LEAVES=1 \
+	    $(OPENROAD) flow/spare_list.tcl > $(REPORT_LOGS)/spares.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|spare|  )|Error' $(REPORT_LOGS)/spares.log; exit $$status
 
 # Each bad case is a layout that misses its report's limits. The targets succeed only when
 # the report fails on every limit that the case breaks.
@@ -254,13 +265,31 @@ utilization-report-bad: $(FLU_BUILD)/9_finish.stamp
 	@BAD_SOURCE_ODB=$(FLU_BUILD)/4_global_place.odb BAD_ODB=$(BAD_DIR)/utilization_bad.odb \
 	    $(OPENROAD) tests/cases/utilization_report_bad.tcl > $(REPORT_LOGS)/utilization_report_bad_case.log 2>&1 \
 	    || { tail -20 $(REPORT_LOGS)/utilization_report_bad_case.log; exit 1; }
-	@if UTILIZATION_PLACED_ODB=$(BAD_DIR)/utilization_bad.odb UTILIZATION_FINAL_ODB=$(FLU_BUILD)/final.odb \
+	@if UTILIZATION_PLACED_ODB=$(BAD_DIR)/utilization_bad.odb UTILIZATION_SPARES_ODB=$(FLU_BUILD)/4_spares.odb \
+	        UTILIZATION_FINAL_ODB=$(FLU_BUILD)/final.odb \
 	        $(OPENROAD) scripts/utilization_report.tcl > $(REPORT_LOGS)/utilization_report_bad.log 2>&1; then \
 	    echo "the utilization report passed the bad layout"; exit 1; \
 	fi
 	@grep '^FAIL utilization at global placement' $(REPORT_LOGS)/utilization_report_bad.log \
 	    || { echo "not caught: utilization"; exit 1; }
 	@echo "the utilization report failed on the bad layout, as it must"
+
+spares-bad: $(FLU_BUILD)/9_finish.stamp
+	@mkdir -p $(BAD_DIR)
+	@BAD_SOURCE_ODB=$(FLU_BUILD)/final.odb BAD_ODB=$(BAD_DIR)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl \
+	    > $(REPORT_LOGS)/spares_bad_case.log 2>&1 || { tail -20 $(REPORT_LOGS)/spares_bad_case.log; exit 1; }
+	@if SPARE_LIST_ODB=$(BAD_DIR)/spares_bad.odb SPARE_LIST_OUT=$(BAD_DIR)/spares_bad.txt SPARE_LIST_LEAVES=1 \
+	        $(OPENROAD) flow/spare_list.tcl > $(REPORT_LOGS)/spares_bad.log 2>&1; then \
+	    echo "the spare listing passed the bad layout"; exit 1; \
+	fi
+	@for item in fixed reach leaves; do \
+	    grep -q "^FAIL $$item:" $(REPORT_LOGS)/spares_bad.log || { echo "not caught: $$item"; exit 1; }; \
+	done
+	@if diff -q $(FLU_BUILD)/reports/spares.txt $(BAD_DIR)/spares_bad.txt > /dev/null; then \
+	    echo "the bad listing equals the good one"; exit 1; \
+	fi
+	@grep '^FAIL' $(REPORT_LOGS)/spares_bad.log
+	@echo "the spare listing failed on the bad layout, as it must"
 
 # Everything is rebuilt first. Every check then runs, and the target fails at the end if any
 # of them failed. SIGNOFF OPEN exits 0, so the items on the pending list do not fail it. The
@@ -277,6 +306,7 @@ signoff: $(FLU_BUILD)/9_finish.stamp
 	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
 	$(MAKE) --no-print-directory hold-analysis || failed="$$failed hold-analysis"; \
 	$(MAKE) --no-print-directory utilization-report || failed="$$failed utilization-report"; \
+	$(MAKE) --no-print-directory spares || failed="$$failed spares"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FLU_BUILD)/final.odb || failed="$$failed scan-sim"; \
 	wait; cat $(SIGNOFF_LOG); \

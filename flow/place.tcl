@@ -1,7 +1,7 @@
 set build $::env(FLU_BUILD)
 
 source flow/corners.tcl
-read_db $build/4_stitch.odb
+read_db $build/4_spares.odb
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]

@@ -87,9 +87,14 @@ set square [expr {[$block getDbUnitsPerMicron] ** 2}]
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *decap* [$master getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($square)}]
@@ -100,8 +105,8 @@ foreach inst [$block getInsts] {
     }
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "hold cells: %d of %d listed, %.0f um2 of %.0f um2 of standard cells" \
-    $hold_cells [dict size $listed] $hold_area $cell_area]
+puts [format "hold cells: %d of %d listed, %.0f um2 of %.0f um2 of standard cells, %d spare cells left out" \
+    $hold_cells [dict size $listed] $hold_area $cell_area $spare_cells]
 judge [expr {$share <= $share_limit}] [format "hold cell area %.2f%%, limit %.1f%%" $share $share_limit]
 
 if {$failed} {

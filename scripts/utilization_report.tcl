@@ -39,6 +39,8 @@ proc utilization {odb} {
 lassign [utilization $::env(UTILIZATION_PLACED_ODB)] placed cells macros core_area
 puts [format "global placement: %.2f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
     $placed $cells $macros $core_area]
+lassign [utilization $::env(UTILIZATION_SPARES_ODB)] spared cells macros core_area
+puts [format "global placement with the spare cells: %.2f%% (cells and taps %.0f um2)" $spared $cells]
 lassign [utilization $::env(UTILIZATION_FINAL_ODB)] final cells macros core_area
 puts [format "final layout: %.2f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
     $final $cells $macros $core_area]

@@ -2,7 +2,7 @@ FLU_BUILD ?= build/flu
 SCAN_THREADS := 4
 SCAN_OPENROAD := openroad -no_init -no_splash -exit -threads $(SCAN_THREADS)
 
-SCAN_ODB ?= $(FLU_BUILD)/4_stitch.odb
+SCAN_ODB ?= $(FLU_BUILD)/4_spares.odb
 SCAN_LISTING ?= $(FLU_BUILD)/reports/scan_chains.txt
 SCAN_SIM_DIR := $(FLU_BUILD)/scan_sim
 SCAN_SIM_GOOD := $(SCAN_SIM_DIR)/$(basename $(notdir $(SCAN_ODB)))
