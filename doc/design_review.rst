@@ -6,7 +6,7 @@ requirements, its budgets were recomputed, and only faults that a failing case c
 reported. Findings 1 to 15 are the result. Cases A to E were found afterwards by reading the plan,
 and each of them held for it. Cases F and G come from the sign-off run of the first routed layout
 and changed the RTL after its freeze. Cases H to M come from the release 1.0 layout and a repeat of
-its run. The fixes below are part of the design as the implementation
+its run, and cases N to R from a review of the plan for metal-only changes and repeatable builds. The fixes below are part of the design as the implementation
 plan and the Katowice-FLU interface specification describe it.
 
 No fault was found in the forwarding of two writes against the SRAM model, the record widths, the
@@ -261,6 +261,48 @@ or the drop analysis with feeds at the die edge.
        two runs can be compared stage by stage; the first stage that differs between hosts is
        the scan stitch (runs record *Release 1.1: make signoff from a clean checkout*).
      - ``reports/stage_checksums.txt`` of two runs
+   * - N
+     - A metal-only change is made on a rebuild of the released database. Release 1.1 rebuilt on
+       another machine with other antenna diodes and so other cell places, and an ECO made there
+       passes its own checks while its metal fits no mask set.
+     - serious
+     - Repeatable builds are a release bar. No flow script orders objects by handle, address,
+       hash or time. The GDS is written without time stamps and checksummed with every stage, the
+       released checksums are committed, and ``make rebuild-check`` fails a rebuild that differs
+       from them.
+     - two clean-checkout runs of the release commit, one with the C library's vector code paths
+       hidden, equal at every stage with the GDS; ``make rebuild-check``, ``rebuild-check-bad``
+   * - O
+     - A nand2 input reaches the antenna ratio after about 60 um of met3, so most connections
+       to a spare break the antenna rule, and the flow's only repair adds a diode, which a
+       metal-only change cannot.
+     - serious
+     - Each group carries two unconnected diodes, and the finish leaves unconnected diodes in the
+       filler area. A change connects one of them or moves the net to a higher layer.
+     - ``make spares`` (diodes by zone); a trial connection is left to the first metal-only
+       change
+   * - P
+     - A new register launching into an SRAM input from a spare flop on a channel branch sees a
+       clock path that splits from the macro's at the branch, and at ff the derate, uncertainty
+       and 100 ps margin can exceed its clock-to-output.
+     - serious
+     - Each group has two delay cells, and each tile port leaf carries its own spare flop.
+     - ``make spares`` (leaf check), clock report with the spare flops as sinks, hold at ff
+   * - Q
+     - Spare scan flops present at stitching change the chains, and added later their tied scan
+       enables fail the scan check and the shift proof.
+     - serious
+     - Spare flops are plain reset flops added after stitching, outside the chains. A register
+       made from one is not scanned.
+     - scan check, shift proof and shift simulation with the spares present
+   * - R
+     - A group with no register nearby gets a lightly loaded branch of its own, and the tree
+       builder, which reconnects every sink, refuses a dont-touch flop.
+     - serious
+     - Groups sit beside register clusters of their domain, and each spare flop joins the tree
+       group of its nearest register. Spares are held by fixed placement and a listing compared
+       after every stage; the flops carry no dont-touch.
+     - clock report with the spares counted, the spare listing of every stage
 
 Results on the routed layout
 ----------------------------

@@ -524,6 +524,50 @@ points. The drop of the chip's grid up to the feed points adds to it, so the chi
 shared between the two levels. Against the sign-off command's default of 5% of the supply for a
 top level, the block's 3% leaves 2% (32 mV) to the chip grid up to the feed points.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries groups of spare cells for functional changes made in met1 to met5 and the vias
+alone, on a rebuild of the released database. Their names start with ``spare_``, and
+``make spares`` lists each of them with its location, orientation, zone and clock in
+``build/flu/reports/spares.txt``, with a count and the area by zone. The contents of a group and
+the way its sites are chosen are given in the Katowice-FLU implementation plan, section ECO
+readiness and repeatable builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare
+     - Connections as released
+   * - group logic cells (``spare_<clock>_<group>_<role>``)
+     - every input tied to the group's tie net ``spare_<clock>_<group>_low``, outputs open
+   * - group flops (``..._flop_a``, ``..._flop_b``)
+     - ``CLK`` on the clock tree of ``<clock>``, ``D`` and ``RESET_B`` tied low, ``Q`` open
+   * - tile leaf flops (``spare_tileN_port0_flop``, ``spare_tileN_port1_flop``)
+     - ``CLK`` on the leaf of the macro's ``clk0`` or ``clk1``, ``D`` and ``RESET_B`` tied low
+       by their own tie cell
+   * - group diodes and filler diodes (``spare_fill_diode_N``)
+     - unconnected
+
+A metal-only change proceeds as follows.
+
+1. Rebuild the release commit with ``make`` and run ``make rebuild-check``. The change starts only
+   when every stage's checksum, the GDS included, equals the released one.
+2. Map each new gate onto a spare of the nearest group. A new register takes a spare flop of its
+   own clock domain, and one that launches into an SRAM input takes the tile leaf flop of that
+   port, so that hold at the macro sees the same non-common clock path as the existing
+   registers. A register made from a spare flop is not on a scan chain, and the change's record
+   must say so.
+3. Disconnect the used inputs from the tie net and connect them, and connect the outputs. Leave
+   the tie cell and the unused spares as they are.
+4. Route only the changed nets on the routed database, then run the antenna check. A violation
+   is mended by connecting a spare diode of the group or a filler diode near the gate, or by
+   moving the long part of the net to a higher layer, never by adding a cell.
+5. A hold miss on a new path takes one or both of the group's delay cells.
+6. Run ``make signoff`` on the changed database and compare the spare listing before and after:
+   only the spares used may differ, and no cell may have moved.
+
 What rests on the typical-only SRAM view
 ----------------------------------------
 

@@ -1160,6 +1160,82 @@ placement into 16 chains balanced to within one flop, about 670 flops each (esti
 * Clock gates take ``scan_en`` on their test enable.
 * The scan ports stand in the RTL, with ``scan_out`` tied low until stitching.
 
+ECO readiness and repeatable builds
+-----------------------------------
+
+A late functional change is made in metal only, on a rebuild of the released database. The block
+therefore carries spare cells, and every stage builds the same database from the same committed
+inputs on any host at the pinned thread count of 8.
+
+Spare cells are placed after scan stitching by ``flow/spares.tcl``, as fixed cells whose names
+start with ``spare_``. A group holds the cells below, tied low by its own tie cell, so that no
+output toggles and every output is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Count
+     - Use
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - small logic changes
+   * - ``inv_2``
+     - 2
+     - inversions, polarity fixes
+   * - ``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - selects, compares, and-or and or-and terms
+   * - ``buf_8``
+     - 1
+     - a new net across a channel
+   * - ``dlygate4sd3_1``
+     - 2
+     - hold delay on a new path
+   * - ``diode_2``
+     - 2
+     - antenna repair of a new net, unconnected
+   * - ``dfrtp_1``
+     - 2
+     - new registers, clock on the domain's tree, data and reset tied low
+   * - ``conb_1``
+     - 1
+     - the group's tie cell
+
+Groups are sited for each clock domain at the registers nearest the centres of the 150 um grid
+squares that hold registers of the domain, chosen greedily until every register lies within
+240 um (Manhattan) of a group of its domain. The 60 um between that reach and the 300 um of the
+requirement is left for legalization and repair. Each tile also gets one spare flop beside each
+macro clock pin, which the clock tree puts on that pin's leaf (``spare_tileN_port0_flop`` and
+``spare_tileN_port1_flop``), so that a new register launching into a macro input sees the same
+non-common clock path as the existing ones. The spare flops are plain reset flops outside the scan
+chains, so a register added in one of them is not scanned. Their clock pins join the tree as
+ordinary sinks, and the clock report counts them.
+
+Spare cells other than the flops are marked dont-touch, and so are the tie nets. The flops are
+held by their fixed placement only, because the tree builder reconnects every sink. The finish
+adds unconnected ``diode_2`` cells in the filler area, one in the first free gap after every
+200 um of every fourth row (``spare_fill_diode_N``), so that a metal-only change can mend an
+antenna rule by connecting a diode. Spare cells are not hold cells and are left out of the
+hold-cell share. Utilization at global placement is reported with and without them, and the 46%
+target applies to the design's own cells.
+
+``flow/spare_list.tcl`` lists every spare cell with its location, orientation, placement status,
+zone and clock, and checks that every spare is fixed, that every spare flop is clocked, that every
+register lies within 300 um of a spare flop of its domain and, after the tree, that each tile
+clock pin's leaf holds its spare flop. Each stage from the spares on writes the listing, and the
+stage fails unless it equals the listing written where the spares were placed (filler diodes
+aside). ``make spares`` lists the final layout, and ``make spares-bad`` shows the check failing.
+
+Repeatable builds rest on three rules. No script orders objects by handle, address, hash or time,
+so lists are sorted by name, or by a geometric key with a name tie-break. Every stage writes the
+SHA-256 of its databases, netlists, DEF, GDS and parasitics (the SPEF without its date line) into
+``build/flu/reports/stage_checksums.txt``, and the GDS is written without time stamps. The
+checksums of the released layout are committed in ``signoff/release_checksums.txt``, and
+``make rebuild-check`` compares a rebuild with them stage by stage. A metal-only change starts
+only from a rebuild that passes it.
+
 Verification
 ------------
 

@@ -20,6 +20,8 @@ def read(path):
         raise Unreadable(f"{path}: empty")
     stages = {}
     for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
         match = LINE.match(line)
         if not match:
             raise Unreadable(f"{path}:{number}: unparsed line: {line!r}")

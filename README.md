@@ -121,6 +121,8 @@ macros at `$PDK_ROOT`, and the OpenROAD flow platform files at `$FLOW_HOME`. Res
 | `make views-readback` | the hand-off views read back in OpenROAD, KLayout and OpenSTA against the block's own timing (part of `make views`); `views-readback-bad` shows it failing |
 | `make shift-proof` | the proof behind the shift mode's one exception: every scan flop stores its scan input with `scan_en` at 1 (cell functions at ss, tt and ff, case analysis on every scan enable pin); `shift-proof-bad` shows it failing |
 | `make clock-tree-image` | the clk_pat tree over the floorplan as a picture, each net drawn from its driver to the tree cells and macro clock pins that it feeds (`CLOCK_TREE_ODB`, `CLOCK_TREE_IMAGE`) |
+| `make spares` | the listing of every spare cell of the final layout with its place, zone and clock, counts and area by zone, and the checks that every spare is fixed, every register lies within 300 um of a spare flop of its clock and every tile leaf has its spare flop; `spares-bad` shows it failing |
+| `make rebuild-check` | the stage checksums of the build compared stage by stage with the released ones in `signoff/release_checksums.txt`; a metal-only change starts only from a rebuild that passes it; `rebuild-check-bad` shows it failing |
 | `make clock-report-global-route` | the clock report on the global route's parasitics of the clock nets, against the plan targets before the detailed route, with the tree nets that run at more than twice their span |
 
 The ECO stage repairs slew, setup and hold on extracted parasitics and delays hclk clock leaves
@@ -131,8 +133,11 @@ extraction finds open.
 
 Each flow stage is redone when the hash of its inputs changes, so a fresh checkout reuses a
 `build/` folder left by an earlier run only where nothing changed. Each stage also writes the
-hashes of the databases and netlists that it wrote into `build/flu/reports/stage_checksums.txt`,
-so that two runs can be compared stage by stage.
+hashes of the databases, netlists, DEF, GDS and parasitics that it wrote into
+`build/flu/reports/stage_checksums.txt` (the GDS is written without time stamps, and a SPEF is
+hashed without its date line), so that two runs can be compared stage by stage. Each stage from
+the spare cells on also lists the spares (`build/flu/reports/spares_STAGE.txt`) and fails unless
+the listing equals the one written where they were placed.
 
 ## Documents
 
