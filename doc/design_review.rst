@@ -308,10 +308,11 @@ Results on the routed layout
 ----------------------------
 
 The findings whose fix names the clock report, the scan check or the sign-off run were measured
-on the release 1.1 layout (runs record *Release 1.1: make signoff from a clean checkout*), after
-earlier measurements on the first routed layout, the release 1.0 layout and the release 1.1
-attempts (runs records *First full pass*, *ECO repair of the routed layout*, *Release 1.0: make
-signoff from a clean checkout* and *Release 1.1, first attempts*).
+on the release 1.2 layout (runs record *Release 1.2: spare cells and repeatable builds*), after
+earlier measurements on the first routed layout, the release 1.0 and 1.1 layouts and the release
+1.1 attempts (runs records *First full pass*, *ECO repair of the routed layout*, *Release 1.0:
+make signoff from a clean checkout*, *Release 1.1, first attempts* and *Release 1.1: make
+signoff from a clean checkout*).
 
 .. list-table::
    :header-rows: 1
@@ -320,48 +321,60 @@ signoff from a clean checkout* and *Release 1.1, first attempts*).
    * - Case
      - Result
    * - 5
-     - Clock slew at tt holds at every register and macro clock pin (worst 0.142 ns, none of
-       13,522 pins over 0.150 ns). Insertion and skew at ss: clk_pat 3.304 ns and 0.558 ns,
-       clk_drain 2.986 ns and 0.252 ns, hclk 3.000 ns and 0.169 ns, all within 3.5 or 4.0 ns
+     - Clock slew at tt holds at every register and macro clock pin (worst 0.124 ns, none of
+       13,678 pins over 0.150 ns). Insertion and skew at ss: clk_pat 3.185 ns and 0.483 ns,
+       clk_drain 3.083 ns and 0.385 ns, hclk 3.014 ns and 0.209 ns, all within 3.5 or 4.0 ns
        and 0.6 ns. Hold passes in both modes at every corner in the sign-off run (+0.051 ns at
-       ff), at the SRAM inputs too.
+       ff), at the SRAM inputs too (+0.091 ns with the margin, an estimate).
    * - 6
      - The CI floorplan check passes. The spine runs down the column channel as planned.
    * - 7
      - Recovery and removal on the hclk domain pass in the sign-off run in both modes at every
        corner.
    * - 9
-     - Utilization is 46.24% at global placement and 49.55% in the final layout (utilization
-       report).
+     - Utilization is 46.24% at global placement (46.44% with the spare cells) and 49.78% in the
+       final layout (utilization report).
    * - 11
      - The CI scan check passes, the scan shift simulation of the routed netlist passes every
        chain under the three clock skews, and the crossings check passes.
    * - D
      - The crossings check passes.
    * - H
-     - clk_pat 3.304 ns and 0.558 ns at ss (release 1.0: 4.125 and 1.278 ns), clk_drain and hclk
-       met, no pin over the slew limit at any corner in either mode (release 1.0: 94 at ss). The
-       ECO gave seven clk_pat leaves of one parent a delay buffer. The clock nets are not routed
-       ahead of the signal nets, as the plan asks; the tree is balanced on the global route's
-       parasitics of the clock nets.
+     - clk_pat 3.304 ns and 0.558 ns at ss in release 1.1 and 3.185 ns and 0.483 ns in release
+       1.2 (release 1.0: 4.125 and 1.278 ns), clk_drain and hclk met, no pin over the slew limit
+       at any corner in either mode. The clock nets are not routed ahead of the signal nets, as
+       the plan asks; the tree is balanced on the global route's parasitics of the clock nets.
    * - I
-     - Setup at ss +0.769 ns in the sign-off run; ``u_arbiter.write_record`` is no longer near
-       the worst endpoints. The bench, coverage and mutants pass with the change.
+     - Setup at ss +0.705 ns in release 1.2 (+0.769 ns in release 1.1);
+       ``u_arbiter.write_record`` is not near the worst endpoints. The bench, coverage and
+       mutants pass with the change.
    * - J
      - The ECO's last figures at ss, tt and ff in both modes equal the sign-off run's within
-       1 ps (setup at ss +0.769 ns against +0.7685 ns).
+       1 ps (setup at ss +0.705 ns against +0.70528 ns).
    * - K
-     - ``make shift-proof`` passes and ``shift-proof-bad`` fails, in CI too; the sign-off checks
-       exceptions, constrained and sdc pass; the top may put 16.265 ns between any two clock
-       ports (views stage).
+     - ``make shift-proof`` passes and ``shift-proof-bad`` fails, in CI too, with the spares
+       present; the sign-off checks exceptions, constrained and sdc pass; the top may put
+       16.243 ns between any two clock ports (views stage).
    * - L
      - The read-back passes in all six mode and corner pairs, each within 0.6 ps of the block's
        own timing.
-   * - M
-     - Two clean-checkout runs of the release flow and the release run wrote the same checksum
-       at every stage on one machine. Another machine of the same kind gave a different layout
-       from the same flow; with the C library's AVX, AVX2 and FMA paths hidden the scan stitch
-       writes a different database, because it removes tie cells in the order of their
-       handles' memory addresses. The change that takes them in stitching order is not in the
-       release, since its layout stops the first antenna round with DRT-1231. Open in
-       ``signoff/pending``.
+   * - M, N
+     - Two clean-checkout builds of commit 7e6e7e4, one with the C library's AVX, AVX2 and FMA
+       paths hidden, wrote the same checksum for every file of every stage, the GDS and SPEF
+       included, and the release run's comparison is in the runs record. The causes removed: tie
+       cells removed in handle order by the scan stitch, three orders taken from tool reports,
+       and GDS time stamps. No run was made on a second machine.
+   * - O
+     - Each of the 70 groups holds two unconnected diodes and the finish left 1,776 in the filler
+       area, listed by zone (``make spares``). No trial connection was made.
+   * - P
+     - Each of the 16 tile clock pins has its spare flop behind its own leaf buffer (spare
+       listing), the clock report counts the spare flops as sinks, and hold at ff is +0.051 ns.
+       Hold of a register made from a spare flop was not tried.
+   * - Q
+     - With the 156 spare flops present, the scan check (13,500 scan flops in 16 chains of 843 or
+       844), the shift proof and the shift simulation pass.
+   * - R
+     - The first trial tree gave two groups branches of their own (4 and 2 sinks); with each
+       spare flop joining its nearest register's group, none is left. clk_pat skew is 0.483 ns,
+       and the spare listing was unchanged after every stage.

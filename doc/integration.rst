@@ -2,14 +2,15 @@ Katowice-FLU integration notes
 ==============================
 
 Katowice-FLU is delivered as one hard block, ``flu``, in sky130hd. It contains ten SRAM macros
-and about 51,300 placed cells on one supply domain, with signal pins on all four edges and its
+and about 54,400 placed cells (3,068 of them spare cells) on one supply domain, with signal pins on all four edges and its
 own power grid on met4 and met5. The die is 2,921.0 x 2,439.84 um. Behaviour at the ports and
 registers is given in the Katowice-FLU interface specification, and the floorplan and clocking
 in the Katowice-FLU implementation plan.
 
-Unless a figure names another run, it comes from the release 1.1 run, ``make signoff`` of
-commit 2d4b6c1 from a clean checkout (the runs record *Release 1.1: make signoff from a clean
-checkout*): its views stage, the views' read-back, its sign-off runs and the own reports. The
+Unless a figure names another run, it comes from the release 1.2 layout, ``make signoff`` of
+commit 745ac30 from a clean checkout, whose stage checksums equal those of the builds of commit
+7e6e7e4 that gave the figures (the runs record *Release 1.2: spare cells and repeatable
+builds*): its views stage, the views' read-back, its sign-off runs and the own reports. The
 README gives the release's sign-off verdict and what is open. Figures that name the first pass (commit 72ca749) were
 not measured again. Figures that rest on the typical-only SRAM view are estimates and are marked
 so.
@@ -78,7 +79,7 @@ in the project's constraints (``constraints/``).
 Read-back
 ~~~~~~~~~
 
-The read-back of the release 1.1 run passed every check, in all six mode and corner pairs.
+The read-back of the release 1.2 layout passed every check, in all six mode and corner pairs.
 
 .. list-table::
    :header-rows: 1
@@ -121,41 +122,41 @@ The read-back of the release 1.1 run passed every check, in all six mode and cor
      - Hold, own
      - Sign-off run
    * - func, ss
-     - 0.7685
-     - 0.7685
-     - 0.3421
-     - 0.3421
-     - 0.7685, 0.3421
+     - 0.7053
+     - 0.7053
+     - 0.3381
+     - 0.3381
+     - 0.7053, 0.3381
    * - func, tt
-     - 4.1420
-     - 4.1420
-     - 0.1238
-     - 0.1238
-     - 4.1420, 0.1238
+     - 4.1399
+     - 4.1399
+     - 0.1267
+     - 0.1267
+     - 4.1399, 0.1267
    * - func, ff
-     - 4.7742
-     - 4.7742
-     - 0.0510
-     - 0.0510
-     - 4.7742, 0.0510
+     - 4.7943
+     - 4.7943
+     - 0.0507
+     - 0.0507
+     - 4.7943, 0.0507
    * - shift, ss
-     - 5.9987
-     - 5.9987
-     - 0.3805
-     - 0.3805
-     - 5.9987, 0.3805
+     - 5.9264
+     - 5.9264
+     - 0.3381
+     - 0.3381
+     - 5.9264, 0.3381
    * - shift, tt
-     - 8.6717
-     - 8.6717
-     - 0.1270
-     - 0.1270
-     - 8.6717, 0.1270
+     - 8.6413
+     - 8.6413
+     - 0.1291
+     - 0.1291
+     - 8.6413, 0.1291
    * - shift, ff
-     - 9.9223
-     - 9.9223
-     - 0.0512
-     - 0.0512
-     - 9.9223, 0.0512
+     - 9.9082
+     - 9.9082
+     - 0.0541
+     - 0.0541
+     - 9.9082, 0.0541
 
 The block's own figures come from an OpenROAD session on the final database with the project's
 constraints, one corner a session as the sign-off run times it.
@@ -227,7 +228,7 @@ block's ``clk_pat`` insertion delay. ``clk_drain`` and ``hclk`` matter only agai
 fail-memory controller and the fabric.
 
 The table gives the insertion delay over every register and macro clock pin of each tree (the
-views stage of the release 1.1 run). Each sink counts with the midway between its
+views stage of the release 1.2 layout). Each sink counts with the midway between its
 early and late arrival, with the constraints' ``sky130_fd_sc_hd__buf_4`` driving the clock port.
 The mean is the reference of the port budgets. The Liberty views carry the earliest and latest
 arrival as their clock tree paths, measured from an undriven port, which on the first pass read
@@ -246,72 +247,72 @@ arrival as their clock tree paths, measured from an undriven port, which on the 
      - Limit at ss
    * - ``clk_pat``
      - ss
-     - 12,538
-     - 2.746
-     - 3.023
-     - 3.304
+     - 12,672
+     - 2.702
+     - 2.963
+     - 3.185
      - 3.5 (met)
    * - 
      - tt
      - 
-     - 1.538
-     - 1.720
-     - 1.872
+     - 1.511
+     - 1.683
+     - 1.806
      - 
    * - 
      - ff
      - 
-     - 1.038
-     - 1.168
-     - 1.270
+     - 1.018
+     - 1.141
+     - 1.227
      - 
    * - ``clk_drain``
      - ss
-     - 407
-     - 2.734
-     - 2.851
-     - 2.986
+     - 417
+     - 2.698
+     - 2.812
+     - 3.083
      - 4.0 (met)
    * - 
      - tt
      - 
-     - 1.516
-     - 1.602
-     - 1.721
+     - 1.510
+     - 1.580
+     - 1.782
      - 
    * - 
      - ff
      - 
-     - 1.021
-     - 1.082
-     - 1.163
+     - 1.017
+     - 1.068
+     - 1.199
      - 
    * - ``hclk``
      - ss
-     - 577
-     - 2.831
-     - 2.923
-     - 3.000
+     - 589
+     - 2.805
+     - 2.918
+     - 3.014
      - 4.0 (met)
    * - 
      - tt
      - 
-     - 1.542
+     - 1.538
      - 1.623
-     - 1.674
+     - 1.683
      - 
    * - 
      - ff
      - 
-     - 1.014
-     - 1.075
-     - 1.111
+     - 1.012
+     - 1.077
+     - 1.118
      - 
 
-The project's clock report on the same database reads the same latest arrivals at ss (clk_pat
-3.304 ns, skew 0.558 ns; clk_drain 2.986 ns and 0.252 ns; hclk 3.000 ns and 0.169 ns). The
-sign-off run's mean arrivals (3.023, 2.851 and 2.923 ns at ss) agree with the table within
-1 ps.
+The sinks include the spare flops (134 on clk_pat, 10 on clk_drain, 12 on hclk). The project's
+clock report on the same database reads the same latest arrivals at ss (clk_pat 3.185 ns, skew
+0.483 ns; clk_drain 3.083 ns and 0.385 ns; hclk 3.014 ns and 0.209 ns). The sign-off run's
+mean arrivals (2.963, 2.812 and 2.918 ns at ss) agree with the table within 1 ps.
 
 Scan shift
 ~~~~~~~~~~
@@ -332,7 +333,7 @@ the setup slack of the paths towards the earlier one. The table gives the smalle
 slacks over the three corners, each path assigned by the clock pins of its own launch and check,
 so it is the skew that the top may add between two ports with the block's shift constraints
 still met. It includes the 50 ps hold uncertainty and the 5% derates. The figures come from the
-views stage of the release 1.1 run (one corner a session); the release 1.0 run, whose
+views stage of the release 1.2 layout (one corner a session); the release 1.0 run, whose
 constraints still timed the D pins, allowed only 0.037 ns at ff.
 
 .. list-table:: Skew between the clock ports in shift mode (ns)
@@ -344,16 +345,16 @@ constraints still timed the D pins, allowed only 0.037 ns at ff.
      - Second port earlier by at most
      - Set by
    * - ``clk_pat``, ``clk_drain``
-     - 16.515 (ss)
-     - 20.353 (ff)
+     - 16.638 (ss)
+     - 20.322 (ff)
      - the lockup hop of chain 1
    * - ``clk_pat``, ``hclk``
-     - 36.204 (ss)
-     - 36.277 (ss)
+     - 36.124 (ss)
+     - 36.314 (ss)
      - setup of functional paths; no hold path
    * - ``clk_drain``, ``hclk``
-     - 16.265 (ss)
-     - 20.399 (ff)
+     - 16.243 (ss)
+     - 20.412 (ff)
      - the lockup hop of chain 0
 
 The chip's test clock distribution may therefore put up to 16.2 ns between any two clock ports in
@@ -424,7 +425,7 @@ drives 20 fF.
      - 0.0 ns
 
 In shift mode every functional port is timed to the test clock under the same 20 ns budget,
-although it carries no test data. In the release 1.1 run every port meets its budget in both modes
+although it carries no test data. In the release 1.2 layout every port meets its budget in both modes
 (on the first pass three ``ahb_hrdata`` outputs had missed by up to 0.175 ns at ss).
 
 Resets and test mode
@@ -496,24 +497,24 @@ may be joined as well, but the figure does not count on them.
      - Value
      - Run
    * - Static drop, VDD
-     - 7.51 mV, 0.47% (estimate)
-     - release 1.1 run, 2d4b6c1
+     - 7.55 mV, 0.47% (estimate)
+     - release 1.2 layout, 745ac30
    * - Static drop, VSS
-     - 7.50 mV, 0.47% (estimate)
-     - release 1.1 run, 2d4b6c1
+     - 7.54 mV, 0.47% (estimate)
+     - release 1.2 layout, 745ac30
    * - Power on the workload
-     - 139.0 mW (estimate)
-     - release 1.1 run, 2d4b6c1
+     - 140.3 mW (estimate)
+     - release 1.2 layout, 745ac30
    * - SRAM macros
      - 87.1 mW, of which 46.0 mW are the specification's per-macro figures and 41.1 mW the SRAM
        view's own
-     - release 1.1 run, 2d4b6c1
+     - release 1.2 layout, 745ac30
    * - Clock network, registers, other logic
-     - 22.0, 20.9 and 9.0 mW
-     - release 1.1 run, 2d4b6c1
+     - 22.9, 21.3 and 9.0 mW
+     - release 1.2 layout, 745ac30
    * - Leakage
      - 0.62 mW
-     - release 1.1 run, 2d4b6c1
+     - release 1.2 layout, 745ac30
 
 The power comes from the testbench's sustained workload (173.8 us) on the final netlist at ss,
 with the extracted parasitics and 5 mW per bitmap macro and 3 mW per record macro added to the
@@ -576,7 +577,7 @@ derate. These figures therefore rest on it and are estimates:
 
 * every path inside the block that starts or ends at an SRAM pin, in particular hold at the SRAM
   inputs at ff, for which the implementation plan keeps 100 ps of margin (section Budgets),
-* the power of the macros (41.1 mW of the 139.0 mW) and the static drop, which follows from the
+* the power of the macros (41.1 mW of the 140.3 mW) and the static drop, which follows from the
   power,
 * the SRAM clock pins' load in the insertion delay of ``clk_pat`` and ``clk_drain``.
 
@@ -592,19 +593,19 @@ Status
 
    * - Item
      - Limit
-     - Release 1.1 run, commit 2d4b6c1
+     - Release 1.2 layout, commit 745ac30
    * - Sign-off run, both modes, all corners
      - SIGNOFF PASS
      - SIGNOFF PASS (``make signoff`` and ``--release``)
    * - Setup at ss, func
      - 0
-     - +0.769 ns
+     - +0.705 ns
    * - Hold, both modes, all corners
      - 0
      - +0.051 ns at ff
    * - ``clk_pat`` insertion and skew at ss
      - 3.5 ns, 0.6 ns
-     - 3.304 ns, 0.558 ns (clock report and views stage)
+     - 3.185 ns, 0.483 ns (clock report)
    * - Pins over the slew limit
      - none
      - none at any corner

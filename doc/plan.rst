@@ -632,8 +632,12 @@ the plan targets. At the global route the second release 1.1 attempt read clk_pa
 0.479 ns, clk_drain 2.988 ns and 0.144 ns, and hclk 2.966 ns and 0.132 ns (runs record *Release
 1.1, first attempts*). clk_pat's skew comes from the FIFO entries behind their clock gates, the
 earliest sinks, against the read-data registers of tile 0. Routed and extracted, release 1.1
-reads clk_pat 3.304 ns and 0.558 ns, clk_drain 2.986 ns and 0.252 ns, and hclk 3.000 ns and
-0.169 ns (runs record *Release 1.1: make signoff from a clean checkout*). The ECO gives a clk_pat
+read clk_pat 3.304 ns and 0.558 ns, clk_drain 2.986 ns and 0.252 ns, and hclk 3.000 ns and
+0.169 ns (runs record *Release 1.1: make signoff from a clean checkout*). Release 1.2, with the
+spare flops among the sinks, reads clk_pat 3.165 ns and 0.533 ns at the global route, and
+routed and extracted clk_pat 3.185 ns and 0.483 ns, clk_drain 3.083 ns and 0.385 ns, and hclk
+3.014 ns and 0.209 ns (runs record *Release 1.2: spare cells and repeatable builds*), where the
+ECO delayed no leaf. The ECO gives a clk_pat
 or hclk buffer leaf whose earliest register arrives more than 0.30 ns ahead of its clock's mean at
 ss (with the late derate) the clock or delay buffer that brings its registers nearest that mean,
 as long as the slew at their clock pins stays within 0.21 ns at ss; in release 1.1 it gave seven
@@ -847,43 +851,43 @@ ff and one at tt are negative under the allowance alone and met under the flat d
 are classed as met. SRAM inputs at ff keep +0.064 ns with the 100 ps margin (``g_tile[2]``
 ``csb1``, an estimate), and the two scan hops +0.292 and +0.276 ns into their latches.
 
-Results on the release 1.1 layout (runs record *Release 1.1: make signoff from a clean
-checkout*), from the ``make hold-analysis`` of its ``make signoff``:
+Results on the release 1.2 layout (runs record *Release 1.2: spare cells and repeatable
+builds*), from the ``make hold-analysis`` of its ``make signoff``:
 
 =============  =========  ==========  ============  ====  =========  =====  =========  ===============
 Mode, corner   Analysed   Within      Behind hold   Real  Pessimism  Met    Worst,     Worst,
                           0.2 ns      cells                                 flat (ns)  allowance (ns)
 =============  =========  ==========  ============  ====  =========  =====  =========  ===============
-func, ff       7,647      6,671       469           0     0          7,647  +0.051     +0.042
-shift, ff      6,115      5,673       442           0     0          6,115  +0.051     +0.042
-func, tt       602        133         469           0     0          602    +0.124     +0.111
-shift, tt      516        74          442           0     0          516    +0.127     +0.115
+func, ff       7,559      6,618       436           0     0          7,559  +0.051     +0.042
+shift, ff      6,094      5,671       423           0     0          6,094  +0.054     +0.044
+func, tt       556        120         436           0     0          556    +0.127     +0.113
+shift, tt      487        64          423           0     0          487    +0.129     +0.118
 =============  =========  ==========  ============  ====  =========  =====  =========  ===============
 
-The records list 308 hold cells, all still in the layout (the analysis leaves out 44 listed cells
-of other repairs). No endpoint is negative under either derate or under the allowance alone. The worst
-check at ff in the functional mode is ``g_tile[1].u_tile.e4_fail[17]`` D under the flat derate
-(+0.051 ns: 0.202 ns of data path, 0.210 ns of shared clock path, 0.898 and 0.938 ns of
-non-shared launch and capture path), and ``g_tile[6].u_tile.write1_addr[3]`` SCD under the
-allowance (+0.042 ns, an allowance of 0.105 ns against 0.096 ns of flat clock derate), which is
-also the worst in shift at ff. At tt the worst are ``g_tile[1].u_tile.e4_fail[17]`` D (func,
-+0.124 ns) and ``g_tile[6].u_tile.write2_word[16]`` SCD (shift, +0.127 ns). Sign-off's worst hold
-at ff is +0.051 ns in both modes.
+The records list 309 hold cells, all still in the layout (the analysis leaves out 24 listed cells
+of other repairs), and the spare cells are not among them. No endpoint is negative under either
+derate or under the allowance alone. The worst check at ff in the functional mode is
+``g_tile[3].u_tile.e4_fail[25]`` D, +0.051 ns under the flat derate (0.216 ns of data path,
+0.212 ns of shared clock path, 0.892 and 0.946 ns of non-shared launch and capture path) and
++0.042 ns under the allowance. In shift at ff it is ``g_site[0].u_fifo.g_entry[5].stored[27]``
+SCD (+0.054 and +0.044 ns). At tt the worst are ``g_tile[1].u_tile.e4_fail[24]`` D (func,
++0.127 ns) and ``g_tile[0].u_tile.read_word_q[17]`` SCD (shift, +0.129 ns). Sign-off's worst
+hold at ff is +0.051 ns (func) and +0.054 ns (shift).
 
 SRAM inputs at ff in the functional mode, 100 ps margin (estimate):
 
 ====================================  ===============  =============  ====================
 Macro                                 Worst input      Slack (ns)     With margin (ns)
 ====================================  ===============  =============  ====================
-``g_tile[0]``                         ``addr1[7]``     0.315          0.215
-``g_tile[1]``                         ``addr1[7]``     0.386          0.286
-``g_tile[2]``                         ``addr1[6]``     0.188          0.088
-``g_tile[3]``                         ``addr1[6]``     0.272          0.172
-``g_tile[4]``                         ``addr0[8]``     0.208          0.108
-``g_tile[5]``                         ``addr0[2]``     0.215          0.115
-``g_tile[6]``                         ``addr1[1]``     0.354          0.254
-``g_tile[7]``                         ``addr1[1]``     0.289          0.189
-``u_record_buffer.u_ram_high``        ``addr1[0]``     0.261          0.161
+``g_tile[0]``                         ``addr1[7]``     0.314          0.214
+``g_tile[1]``                         ``addr1[7]``     0.378          0.278
+``g_tile[2]``                         ``addr1[6]``     0.206          0.106
+``g_tile[3]``                         ``addr1[6]``     0.264          0.164
+``g_tile[4]``                         ``addr0[4]``     0.191          0.091
+``g_tile[5]``                         ``addr1[1]``     0.225          0.125
+``g_tile[6]``                         ``addr1[1]``     0.352          0.252
+``g_tile[7]``                         ``addr1[1]``     0.219          0.119
+``u_record_buffer.u_ram_high``        ``addr1[0]``     0.279          0.179
 ``u_record_buffer.u_ram_low``         ``addr1[1]``     0.341          0.241
 ====================================  ===============  =============  ====================
 
@@ -893,13 +897,13 @@ Scan chain hops at ff, in the same form as above:
 Chain  Hop                                     Tree means  At the hop  Into the    Out of the
                                                (ns)        (ns)        latch (ns)  latch (ns)
 =====  ======================================  ==========  ==========  ==========  ============
-0      hclk to clk_drain, ``scan_lockup_0_0``  +0.007      +0.017      +0.241      +20.399
-1      clk_drain to clk_pat,                   +0.086      +0.068      +0.278      +20.353
+0      hclk to clk_drain, ``scan_lockup_0_0``  -0.010      -0.007      +0.244      +20.412
+1      clk_drain to clk_pat,                   +0.074      +0.089      +0.286      +20.322
        ``scan_lockup_1_0``
 =====  ======================================  ==========  ==========  ==========  ============
 
-At tt the hops read +0.402 and +0.465 ns into their latches. The analysis was not run at ss,
-where the sign-off run found +0.342 ns (func) and +0.381 ns (shift) of hold slack.
+At tt the hops read +0.407 and +0.479 ns into their latches. The analysis was not run at ss,
+where the sign-off run found +0.338 ns of hold slack in both modes.
 
 Floorplan
 ---------
@@ -1115,8 +1119,8 @@ target. Shift mode no longer needs that, since hold at the scan flops' D pins is
 timing and only the two lockup-latch hops cross trees, with half a shift period. The trees stay
 balanced to one target all the same, because the chip's clock roots are balanced against the
 block's insertion delay (clk_pat against the pattern generator and comparators) and the port
-budgets count from each tree's mean: one target keeps the three means within 0.18 ns of each
-other at ss in release 1.1 (3.023, 2.851 and 2.923 ns), so that the top balances one figure, and
+budgets count from each tree's mean: one target keeps the three means within 0.16 ns of each
+other at ss in release 1.2 (2.963, 2.812 and 2.918 ns), so that the top balances one figure, and
 it costs no buffer that the limits would not need anyway.
 
 The clock nets are routed in the same global and detailed route as the signal nets, not ahead of
@@ -1339,10 +1343,17 @@ input, its tool or a report section is missing.
    * - Reset simulation
      - four-state simulation (Icarus) in which no control output is unknown after reset
      - ``make signoff``
+   * - Spare listing
+     - every spare fixed and clocked, every register within 300 um of a spare flop of its clock,
+       a spare flop behind each tile leaf, the listing unchanged after every stage
+     - every stage, ``make signoff``
+   * - Rebuild check
+     - the stage checksums of a rebuild against ``signoff/release_checksums.txt``
+     - ``make rebuild-check``
 
 Sign-off is the ``signoff`` command with ``signoff/flu.toml``, at ss, tt and ff in both modes. CI
 runs its lock, design and bench checks, adds mutants once the testbench passes and coverage from
 RTL freeze on, and runs the flow through global placement, ``signoff run --early`` on the placed
 database and the floorplan and scan check. ``make signoff`` rebuilds the block
 from a clean checkout to GDS and runs the command and the scripts above. The block is signed off
-when one such run gives SIGNOFF PASS and the scripts pass. No sign-off run has been made yet.
+when one such run gives SIGNOFF PASS and the scripts pass.

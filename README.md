@@ -12,75 +12,62 @@ with a functional mode and a scan shift mode.
 
 ## Targets and results
 
-The block is released as 1.1, the layout of `make signoff` from a clean checkout of commit
-`2d4b6c1` with an empty build folder on 8 threads (runs record *Release 1.1: make signoff from a
-clean checkout*). Release 1.0 (commit `46892ed`) stays in the second column. Figures that rest on
-the typical-only SRAM view (paths through the SRAMs, power, IR drop) are estimates.
+The block is released as 1.2, the layout of `make signoff` from a clean checkout of commit
+`745ac30` with an empty build folder on 8 threads (runs record *Release 1.2: spare cells and
+repeatable builds*). Release 1.1 (commit `2d4b6c1`) stays in the second column and stays
+buildable from its commit. Figures that rest on the typical-only SRAM view (paths through the
+SRAMs, power, IR drop) are estimates.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
+| Target | Specification | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
 | throughput | 1 vector per site per cycle | 1.000 | 1.000 | bench, test=workload |
-| size | about 38,000 cells, 11,000 flops (ceiling 68,000 cells) | 34,795 cells, 13,500 flops at synthesis; 51,302 cells placed | 34,664 cells, 13,499 flops at synthesis; 51,925 cells routed | synthesis report, sign-off run |
-| utilization at global placement | 46% | 46.24% | 46.24% | utilization report |
-| utilization in the final layout | about 48% | 49.55% | 49.69% | utilization report |
+| size | about 38,000 cells, 11,000 flops (ceiling 68,000 cells) | 34,795 cells, 13,500 flops at synthesis; 54,377 cells placed, 3,068 of them spares | 34,795 cells at synthesis; 51,302 cells placed | synthesis report, sign-off run |
+| utilization at global placement | 46% | 46.24% (46.44% with the spare cells) | 46.24% | utilization report |
+| utilization in the final layout | about 48% | 49.78% | 49.55% | utilization report |
 | outline | 1.2:1, wide to tall | die 2,921.0 x 2,439.84 um (7.127 mm2, the die area goal) | the same | sign-off run |
-| setup at ss, func | at least 0 | +0.769 ns | **-0.478 ns** (9 endpoints) | sign-off run |
-| setup, shift | at least 0 | +5.999 ns at ss | +4.780 ns at ss | sign-off run |
-| hold at ss, tt, ff, func | at least 0 | +0.342 / +0.124 / +0.051 ns | +0.341 / +0.105 / +0.033 ns | sign-off run |
-| hold at ss, tt, ff, shift | at least 0 | +0.381 / +0.127 / +0.051 ns | +0.331 ns at ss | sign-off run |
-| hold report at tt, hold-fix cells | at least 0, at most 8% of standard-cell area | +0.124 ns (func), +0.127 ns (shift), 0.45% | +0.118 ns, 0.56% | hold report |
-| hold analysis | no real violation | none; SRAM inputs +0.088 ns with the 0.1 ns margin (estimate) | none; +0.076 ns (estimate) | hold analysis |
-| clk_pat insertion, skew at ss | 3.5 ns, 0.6 ns | 3.304 ns, 0.558 ns | **4.125 ns, 1.278 ns** | clock report |
-| clk_drain insertion, skew at ss | 4.0 ns, 0.6 ns | 2.986 ns, 0.252 ns | 3.400 ns, 0.448 ns | clock report |
-| hclk insertion, skew at ss | 4.0 ns, 0.6 ns | 3.000 ns, 0.169 ns | 3.264 ns, 0.353 ns | clock report |
-| clock slew at register and macro clock pins, tt | 150 ps | 142 ps | 129 ps | clock report |
+| setup at ss, func | at least 0 | +0.705 ns | +0.769 ns | sign-off run |
+| setup, shift | at least 0 | +5.926 ns at ss | +5.999 ns at ss | sign-off run |
+| hold at ss, tt, ff, func | at least 0 | +0.338 / +0.127 / +0.051 ns | +0.342 / +0.124 / +0.051 ns | sign-off run |
+| hold at ss, tt, ff, shift | at least 0 | +0.338 / +0.129 / +0.054 ns | +0.381 / +0.127 / +0.051 ns | sign-off run |
+| hold report at tt, hold-fix cells | at least 0, at most 8% of standard-cell area | +0.127 ns (func), +0.129 ns (shift), 0.40% (spares left out) | +0.124 ns, +0.127 ns, 0.45% | hold report |
+| hold analysis | no real violation | none; SRAM inputs +0.091 ns with the 0.1 ns margin (estimate) | none; +0.088 ns (estimate) | hold analysis |
+| clk_pat insertion, skew at ss | 3.5 ns, 0.6 ns | 3.185 ns, 0.483 ns (spare flops counted) | 3.304 ns, 0.558 ns | clock report |
+| clk_drain insertion, skew at ss | 4.0 ns, 0.6 ns | 3.083 ns, 0.385 ns | 2.986 ns, 0.252 ns | clock report |
+| hclk insertion, skew at ss | 4.0 ns, 0.6 ns | 3.014 ns, 0.209 ns | 3.000 ns, 0.169 ns | clock report |
+| clock slew at register and macro clock pins, tt | 150 ps | 124 ps | 142 ps | clock report |
 | routing layers | signals met1 to met5 | routed clean, no antenna violation | the same | sign-off run |
-| slew and capacitance | Liberty's and the SDC's limits | met at every corner in both modes (worst slew 0.567 ns at ss, an SRAM address pin) | **94 pins over 0.75 ns at ss, 5 at tt** | sign-off run |
-| static IR drop | 3% per rail | 0.47% (estimate) | 0.48% (estimate) | sign-off run |
-| power at ss | | 139.0 mW (estimate) | 141.5 mW (estimate) | sign-off run |
+| slew and capacitance | Liberty's and the SDC's limits | met at every corner in both modes (worst slew 0.676 ns at ss, an SRAM address pin) | met (worst 0.567 ns) | sign-off run |
+| static IR drop | 3% per rail | 0.47% (estimate) | 0.47% (estimate) | sign-off run |
+| power at ss | | 140.3 mW (estimate) | 139.0 mW (estimate) | sign-off run |
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | the same | sign-off run |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (survivors analysed in the implementation plan, Verification) | the same | sign-off run |
-| scan chains | 16, balanced within one flop | 16 chains of 843 or 844 flops, shift simulation passes | the same | make check-scan, make scan-sim |
-| skew between clock ports the top may add in shift | at least 0.3 ns each way (plan) | 16.265 ns (lockup-latch hop of chain 0, ss) | 0.037 ns at ff | views stage |
-| hand-off views | read back in the top level's tools | clean in all six mode and corner pairs | shift hold at ss 5.6 ps off | views read-back |
-| run time of `make signoff` | about 5 h | 1 h 58 min from a clean checkout (8 threads) | 4 h 44 min | release run |
-
-The layout depends on the host. Two clean-checkout runs of the release flow on one machine, and
-the release run after them, wrote the same databases and netlists at every stage; the same flow
-on another machine of the same kind ended with setup at ss 36 ps lower (+0.733 ns), clk_pat at
-3.293 ns and 0.548 ns, and other antenna and ECO counts. Figures from another machine can differ
-by about that much. The cause found lies in the scan stitch (runs record, section *Why runs
-differed between machines*), and `signoff/pending` holds it.
+| scan chains | 16, balanced within one flop | 16 chains of 843 or 844 flops, shift simulation passes with the spares present | the same | make check-scan, make scan-sim |
+| skew between clock ports the top may add in shift | at least 0.3 ns each way (plan) | 16.243 ns (lockup-latch hop of chain 0, ss) | 16.265 ns | views stage |
+| hand-off views | read back in the top level's tools | clean in all six mode and corner pairs | the same | views read-back |
+| spare cells | groups beside the register clusters, every register within 300 um of a spare flop of its clock, 1 to 2% of the cell area | 70 groups and 16 tile leaf flops, 1,292 cells, 10,708 um2 (2.06% of the own cells at global placement, 1.4% of the final cell area), 1,776 filler diodes; farthest register 239 um | none | make spares |
+| repeatable build | equal checksums at every stage, GDS included | two clean-checkout builds, one with the C library's vector code paths hidden, equal at every stage | one machine only | make rebuild-check |
+| run time of `make signoff` | about 5 h | see the runs record | 1 h 58 min | release run |
 
 ## Status and release
 
-**Release 1.1 is signed off.** `make signoff` from a clean checkout of commit `2d4b6c1` with an
-empty build folder on 8 threads ended
+**Release 1.2 is signed off** when the release run of commit `745ac30` ends as the runs record
+*Release 1.2: spare cells and repeatable builds* states. `signoff/pending` is empty.
 
-    SIGNOFF PASS flu: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    all sign-off checks and reports passed or are pending
+Changes since release 1.1, the RTL unchanged:
 
-and `signoff run signoff/flu.toml --release` on the same build ended `SIGNOFF PASS flu: 30
-passed; not applicable: frozen, rebuilt, levels, faults` (runs record *Release 1.1: make signoff
-from a clean checkout*). The release commit's `signoff/pending` was empty. One row of the
-project's own stands in it since, `reproducibility`: the layout depends on the host (above), and
-the change to the scan stitch that removes the cause found is not in the release, because its
-layout stops the first antenna round with DRT-1231 (`runs/2026-12-22-stitch-order.patch`).
-
-Changes since release 1.0:
-
-- the column channel is 240 um wide, taken from the west band, and each tile leaf of the clk_pat
-  tree takes the tap of its own channel; the branches are balanced on the global route's
-  parasitics of the clock nets (findings H in *Design review*);
-- the records-written counter counts a registered copy of `write_valid` (finding I);
-- the ECO routes, extracts with the cut resistance and times ss, tt and ff after each of up to
-  four rounds, resizes or buffers the drivers of pins that extraction finds over the slew limit,
-  and gives clk_pat and hclk leaves more than 0.30 ns ahead of the mean a slower buffer
-  (finding J);
-- the shift constraints take hold at the scan flops' D pins out of timing, with a proof
-  (`make shift-proof`), so the top may put 16 ns between the clock ports (finding K);
-- the hand-off constraints are written for each mode and corner (finding L);
-- each stage writes checksums of its databases and netlists (finding M).
+- spare-cell groups for metal-only changes, fixed beside the register clusters of each clock
+  domain after scan stitching, with a spare flop on each tile port leaf and unconnected filler
+  diodes; every stage lists the spares and fails unless the listing is unchanged (findings O to
+  R in *Design review*; integration notes, section *Spare cells and metal-only changes*);
+- no flow script orders objects by handle or by a tool's report order, the GDS is written
+  without time stamps, the stage checksums cover the GDS and the SPEF, the released checksums
+  are committed in `signoff/release_checksums.txt`, and `make rebuild-check` compares a rebuild
+  with them (finding N);
+- a cut wire end that the detailed route leaves on a clip edge inside a pin of its own net gets
+  its half-width extension before every incremental route, which removes the cause of DRT-1231
+  in the antenna rounds;
+- the hold-cell share leaves the spare cells out, and the utilization report gives the figure at
+  global placement with and without them.
 
 ## RTL freeze
 
