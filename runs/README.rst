@@ -46,9 +46,13 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-22-release-1-1-attempts.rst`_     global rt.  +0.58 (not split)    0.00        +0.06       0           not run     not read
 `2026-12-22-release-1-1-attempts.rst`_     routed      +0.782 (clk_pat)     0.000       +0.051 ff   0           0           747,872
 `2026-12-22-release-1-1.rst`_              routed      +0.769 (clk_pat)     0.000       +0.051 ff   0           0           748,153
+`2026-12-23-release-1-2.rst`_              placement   +1.359 (clk_pat)     0.000       not timed   not run     not run     669,986
+`2026-12-23-release-1-2.rst`_              global rt.  +0.58 (not split)    0.00        +0.05       0           not run     not read
+`2026-12-23-release-1-2.rst`_              routed      +0.705 (clk_pat)     0.000       +0.051 ff   0           0           764,519
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
+.. _2026-12-23-release-1-2.rst: 2026-12-23-release-1-2.rst
 .. _2026-12-20-first-placement.rst: 2026-12-20-first-placement.rst
 .. _2026-12-20-stock-clock-tree.rst: 2026-12-20-stock-clock-tree.rst
 .. _2026-12-20-planned-clock-tree.rst: 2026-12-20-planned-clock-tree.rst
