@@ -361,9 +361,11 @@ signoff from a clean checkout*).
    * - M, N
      - Two clean-checkout builds of commit 7e6e7e4, one with the C library's AVX, AVX2 and FMA
        paths hidden, wrote the same checksum for every file of every stage, the GDS and SPEF
-       included, and the release run's comparison is in the runs record. The causes removed: tie
-       cells removed in handle order by the scan stitch, three orders taken from tool reports,
-       and GDS time stamps. No run was made on a second machine.
+       included. The release run of commit 745ac30 and a second clean-checkout build of it with
+       the vector paths hidden, side by side on 8 threads each, matched those checksums at every
+       stage with ``make rebuild-check`` (48 files). The causes removed: tie cells removed in
+       handle order by the scan stitch, three orders taken from tool reports, and GDS time
+       stamps. No build was made on a host known to differ from the first builds'.
    * - O
      - Each of the 70 groups holds two unconnected diodes and the finish left 1,776 in the filler
        area, listed by zone (``make spares``). No trial connection was made.

@@ -9,8 +9,9 @@ typical-only SRAM view (paths through the SRAMs, power, IR drop) are estimates.
 The runs
 --------
 
-All runs were on one machine of the project's kind (15 cores, 48 GB) with the flow pinned at
-8 threads.
+All runs were on machines of the project's kind (15 cores, 48 GB) with the flow pinned at
+8 threads: D and A side by side, then R and B side by side (section *The release run and the
+second build*).
 
 * **D**: the working build of commit ``7e6e7e4``. Its stages up to the global placement came
   from the build folder of the stitch-order trial of release 1.1 (equal inputs, equal
@@ -132,6 +133,46 @@ simulation of the routed netlist), and its sign-off run ended::
 as 16120``). Every other check passed, ``equiv``, ``rtl``, ``lvs`` and ``drc`` with the spare
 cells present among them; ``drc`` took 1,611 s. The record run then wrote this layout's figures.
 
+The release run and the second build
+------------------------------------
+
+R and B were started side by side at 02:36 UTC on a machine of the project's kind whose
+``/var/cache`` held nothing of D's or A's build folders; whether it is the same host as theirs
+is not recorded. R's ``make finish`` took 1 h 45 min, and ``make signoff`` after it 28 min (the
+views, the own reports and the sign-off run, with ``signoff run --release`` beside them), so
+``make signoff`` from a clean checkout took 2 h 13 min. B's ``make views`` took 1 h 51 min.
+
+R's ``make signoff`` ended::
+
+    SIGNOFF PASS flu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    all sign-off checks and reports passed or are pending
+
+with ``record`` at 16 of 16 against ``runs/signoff.csv``, ``drc`` in 1,655 s and ``lvs`` in
+1,052 s. ``signoff run signoff/flu.toml --release`` on the same build folder ended::
+
+    SIGNOFF PASS flu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both runs gave the figures of D: setup slack 0.70528 ns, hold slack 0.050652 ns, cell area
+7.6452e+05 um2, power 140.26 mW, 57,104 timed and 15,922 excepted endpoints. R's own reports
+passed with D's figures: clk_pat 3.185 and 0.483 ns, clk_drain 3.083 and 0.385 ns, hclk 3.014
+and 0.209 ns, clock slew at tt 0.124 ns with none of 13,678 pins over 0.150 ns, hold at tt
++0.127 ns (func) and +0.129 ns (shift) with 0.40% hold cells, no real hold violation at ff or tt,
+SRAM inputs +0.091 ns at ff with the margin (estimate), scan hops +0.244 ns at ff, utilization
+at global placement 46.24%, the spare listing (3,068 fixed, 156 clocked flops, farthest register
+239.0 um, every tile leaf with its flop), the four-state simulation (800 samples), the views'
+read-back and the shift simulation of every chain of the routed netlist at port skews of 0,0,0,
+0,5,10 and 10,5,0 ns.
+
+``make rebuild-check`` in R and in B each ended::
+
+    rebuild matches the released checksums
+
+with every stage from ``1_synth`` to ``10_views`` equal. R's and B's ``stage_checksums.txt`` are
+equal to each other line for line and to ``signoff/release_checksums.txt`` (48 files, the GDS,
+the SPEF and the views included). So four builds of this layout, two of them with the C
+library's vector code paths hidden and two on a machine started after the first two had ended,
+wrote the same bytes.
+
 Stage checksums
 ---------------
 
@@ -248,6 +289,8 @@ Weaknesses seen in these runs
   made from a tile leaf flop (finding P) are left to the first metal-only change.
 * D's stage checksum file holds a line credited to the wrong stage (section above); a stage
   takes every file newer than its start, so runs in one build folder must not overlap.
+* No build was made on a host known to differ from D's and A's. The release check at the next
+  review, on another machine, is the first such comparison.
 
 Pictures
 --------

@@ -49,6 +49,7 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-23-release-1-2.rst`_              placement   +1.359 (clk_pat)     0.000       not timed   not run     not run     669,986
 `2026-12-23-release-1-2.rst`_              global rt.  +0.58 (not split)    0.00        +0.05       0           not run     not read
 `2026-12-23-release-1-2.rst`_              routed      +0.705 (clk_pat)     0.000       +0.051 ff   0           0           764,519
+`2026-12-23-release-1-2.rst`_              release     +0.705 (clk_pat)     0.000       +0.051 ff   0           0           764,519
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
@@ -74,12 +75,12 @@ Record                                     Stage       WNS (ns)             TNS 
 .. _2026-12-22-release-1-1.rst: 2026-12-22-release-1-1.rst
 
 ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-``signoff run signoff/flu.toml --record`` on the layout of commit ``641e8ac``, which the release
-1.1 run repeats (runs record *Release 1.1: make signoff from a clean checkout*); later runs'
+``signoff run signoff/flu.toml --record`` on the layout of commit ``7e6e7e4``, which the release
+1.2 run repeats (runs record *Release 1.2: spare cells and repeatable builds*); later runs'
 record check compares with it. Earlier records are in the history of this file.
 
-The routed layout of release 1.1 (commit ``2d4b6c1``), from the finish stage, without the
-supply nets and the filler:
+The routed layout of release 1.2 (commit ``745ac30``, equal to the layout of ``7e6e7e4``), from
+the finish stage, without the supply nets and the filler:
 
 .. image:: flu_routed.png
    :width: 600

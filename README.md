@@ -45,13 +45,20 @@ SRAMs, power, IR drop) are estimates.
 | skew between clock ports the top may add in shift | at least 0.3 ns each way (plan) | 16.243 ns (lockup-latch hop of chain 0, ss) | 16.265 ns | views stage |
 | hand-off views | read back in the top level's tools | clean in all six mode and corner pairs | the same | views read-back |
 | spare cells | groups beside the register clusters, every register within 300 um of a spare flop of its clock, 1 to 2% of the cell area | 70 groups and 16 tile leaf flops, 1,292 cells, 10,708 um2 (2.06% of the own cells at global placement, 1.4% of the final cell area), 1,776 filler diodes; farthest register 239 um | none | make spares |
-| repeatable build | equal checksums at every stage, GDS included | two clean-checkout builds, one with the C library's vector code paths hidden, equal at every stage | one machine only | make rebuild-check |
-| run time of `make signoff` | about 5 h | see the runs record | 1 h 58 min | release run |
+| repeatable build | equal checksums at every stage, GDS included | the release run and a second clean-checkout build with the C library's vector code paths hidden match the released checksums at every stage (48 files) | one machine only | make rebuild-check |
+| run time of `make signoff` | about 5 h | 2 h 13 min (beside a second build) | 1 h 58 min | release run |
 
 ## Status and release
 
-**Release 1.2 is signed off** when the release run of commit `745ac30` ends as the runs record
-*Release 1.2: spare cells and repeatable builds* states. `signoff/pending` is empty.
+**Release 1.2 is signed off.** `make signoff` from a clean checkout of commit `745ac30` with an
+empty build folder on 8 threads ended `SIGNOFF PASS flu: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` and `all sign-off checks and reports passed or are pending` after
+2 h 13 min, with `record` at 16 of 16; `signoff run signoff/flu.toml --release` on the same build
+ended `SIGNOFF PASS` too, and `make rebuild-check` found every stage equal to
+`signoff/release_checksums.txt`, as it did in a second clean-checkout build with the C library's
+vector code paths hidden (runs record *Release 1.2: spare cells and repeatable builds*, section
+*The release run and the second build*). `signoff/pending` is empty. No build has yet been made
+on a host known to differ from the one of the release builds.
 
 Changes since release 1.1, the RTL unchanged:
 
