@@ -7,6 +7,8 @@ include formal/formal.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include flow/hold_analysis.mk
+include eco/eco1.mk
+include eco/reports.mk
 
 SIGNOFF_CONFIG := signoff/flu.toml
 SIGNOFF_JOBS ?= 6
@@ -37,6 +39,7 @@ ci-checks: fourstate fourstate-bad
 ci:
 	$(MAKE) --no-print-directory -k -j3 -O ci-function ci-formal ci-flow
 	$(MAKE) --no-print-directory ci-checks
+	$(MAKE) --no-print-directory ci-eco1
 
 # the stitched database and its chain listing come from the stitch stage
 $(FLU_BUILD)/4_stitch.odb $(FLU_BUILD)/reports/scan_chains.txt: $(FLU_BUILD)/4_stitch.stamp ;
