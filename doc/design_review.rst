@@ -303,6 +303,47 @@ or the drop analysis with feeds at the die edge.
        group of its nearest register. Spares are held by fixed placement and a listing compared
        after every stage; the flops carry no dont-touch.
      - clock report with the spares counted, the spare listing of every stage
+   * - S
+     - A spare flop beside the record FIFOs may sit on an entry's gated leaf. A record dropped
+       with the buffer and the site's FIFO full writes no entry, so the gate stays closed, the
+       flag gets no edge and DROPPED reads 0 beside DROPS 1.
+     - serious
+     - New registers take spare flops on free-running leaves of their clock, and the spare use
+       listing gives each spare flop's clock driver and whether it is gated.
+     - ``make eco-spare-use``; bench drops with the buffer full and no FIFO write, on RTL and on
+       the ECO netlist
+   * - T
+     - A snapshot bit reset by ``rst_pat_n`` splits DROPPED from the counts when the reset lands
+       between the load and the copy (DROPPED 0 beside DROPS0 5).
+     - moderate
+     - The flag is reset with the drop counters; the snapshot and copy bits have no reset.
+     - bench: ``rst_pat_n`` during a refresh with drops counted, and the DROPPED rule held in
+       every snapshot
+   * - U
+     - The copy bit is a plain flop outside the shift hold exception, and between the clk_pat
+       and hclk trees at ff with the 0.3 ns port allowance it misses hold by about 0.2 ns; under
+       spare names the snapshot crossing entry does not match it.
+     - serious
+     - The copy bit's data passes both delay cells of its group, and the snapshot bit is listed
+       with the snapshot's qualified crossing under its spare name.
+     - sign-off crossings and shift timing on the ECO layout; shift port-skew allowance from the
+       views stage; shift proof
+   * - V
+     - With met1 to met5 held and no exception every patch wire fails the frozen check, and the
+       router moves neighbouring nets and clock trunks of a routed database, fixed or not.
+     - serious
+     - Every wiring layer from mcon to met5 is held with only the patch nets excepted. The patch
+       nets are routed in a session from the DEF with every other net held as special wiring,
+       and spliced back.
+     - sign-off frozen check (nets rerouted equal to the patch nets); clock report equal to
+       release 1.2
+   * - W
+     - The kit's signal pins are on li1, so a mask set from met1 to met5 and their vias leaves
+       every used spare output open while LVS on the GDS passes.
+     - serious
+     - The changed masks are mcon, met1 to met5 and their vias; li1 and below stay as released.
+     - base-layer comparison in the frozen check; ``make eco-mask-compare``, the layer-by-layer
+       comparison of the GDS with release 1.2
 
 Results on the routed layout
 ----------------------------
@@ -380,3 +421,33 @@ signoff from a clean checkout*).
      - The first trial tree gave two groups branches of their own (4 and 2 sinks); with each
        spare flop joining its nearest register's group, none is left. clk_pat skew is 0.483 ns,
        and the spare listing was unchanged after every stage.
+
+Results of ECO 1 so far
+-----------------------
+
+ECO 1 is not yet routed clean, so only the cases that need no finished layout were measured
+(runs record *ECO 1: first patch routing*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Result
+   * - S
+     - The three spare flops of the patch (spare_clk_pat_16_flop_a and flop_b, spare_hclk_65_flop_a)
+       hang below free-running leaves. The bench drops with the buffer full and no FIFO write
+       pass on the patched RTL. The gate-level simulation of the ECO netlist has not run.
+   * - T
+     - The bench cases for ``rst_pat_n`` at six phases of a refresh pass on the patched RTL, and
+       fail on a copy whose snapshot bit is reset.
+   * - U
+     - Not measured: no ECO layout has been timed.
+   * - V
+     - On a first trial layout whose held nets were mistakenly not held, the frozen check passed
+       with every net outside the 44 patch nets unchanged, while routing found 246 shorts. With
+       the nets held, the patch routes with 9 violations left at blocked spare pins.
+   * - W
+     - The mask comparison of that trial layout found li1 changed by 9 slivers of 5 nm where
+       vias of the rerouted tie nets moved.
+

@@ -50,6 +50,15 @@ SRAMs, power, IR drop) are estimates.
 
 ## Status and release
 
+**Release 1.3 (ECO 1, the DROPPED status bit as a change in metal alone) is not made.** The
+patched RTL, interface specification, model and bench (`eco/`) pass the bench, coverage and
+mutants, the gate-level patch on the spare cells is written, and `make eco1` connects it on the
+release 1.2 database after `make rebuild-check`. Its patch routing, with every other net held as
+special wiring, still leaves 9 violations at spare pins whose access held met1 wires block, so
+the stage stops and `signoff/flu_eco1.toml` has not been run on an ECO layout. The open items
+stand in `signoff/pending` (runs record *ECO 1: first patch routing*). Release 1.2 below is
+unchanged and `make` still builds it.
+
 **Release 1.2 is signed off.** `make signoff` from a clean checkout of commit `745ac30` with an
 empty build folder on 8 threads ended `SIGNOFF PASS flu: 30 passed; not applicable: frozen,
 rebuilt, levels, faults` and `all sign-off checks and reports passed or are pending` after
@@ -57,7 +66,7 @@ rebuilt, levels, faults` and `all sign-off checks and reports passed or are pend
 ended `SIGNOFF PASS` too, and `make rebuild-check` found every stage equal to
 `signoff/release_checksums.txt`, as it did in a second clean-checkout build with the C library's
 vector code paths hidden (runs record *Release 1.2: spare cells and repeatable builds*, section
-*The release run and the second build*). `signoff/pending` is empty. No build has yet been made
+*The release run and the second build*). `signoff/pending` then was empty; its rows now are ECO 1's. No build has yet been made
 on a host known to differ from the one of the release builds.
 
 Changes since release 1.1, the RTL unchanged:
@@ -101,7 +110,7 @@ macros at `$PDK_ROOT`, and the OpenROAD flow platform files at `$FLOW_HOME`. Res
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the tile proof and its failing copies, the four-state reset simulation, and the flow through global placement with the early sign-off run, the floorplan check and the shift proof |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the tile proof and its failing copies, the four-state reset simulation, the flow through global placement with the early sign-off run, the floorplan check and the shift proof, and the bench of the ECO 1 copy |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching and placement with repair |
 | `make` | the whole flow: the above, clock trees, routing, the ECO stage, finish with GDS, and the hand-off views |
 | `make signoff` | the whole flow, then `signoff run signoff/flu.toml` and the project's own reports (clock insertion and skew, hold at tt and hold-cell share, hold analysis, utilization, four-state simulation, scan shift simulation) |
@@ -117,6 +126,10 @@ macros at `$PDK_ROOT`, and the OpenROAD flow platform files at `$FLOW_HOME`. Res
 | `make clock-tree-image` | the clk_pat tree over the floorplan as a picture, each net drawn from its driver to the tree cells and macro clock pins that it feeds (`CLOCK_TREE_ODB`, `CLOCK_TREE_IMAGE`) |
 | `make spares` | the listing of every spare cell of the final layout with its place, zone and clock, counts and area by zone, and the checks that every spare is fixed, every register lies within 300 um of a spare flop of its clock and every tile leaf has its spare flop; `spares-bad` shows it failing |
 | `make rebuild-check` | the stage checksums of the build compared stage by stage with the released ones in `signoff/release_checksums.txt`; a metal-only change starts only from a rebuild that passes it; `rebuild-check-bad` shows it failing |
+| `make eco-source`, `make eco-synth` | the RTL, interface specification, model and bench with ECO 1's patches from `eco/` applied, in `build/eco1/src`, and that RTL synthesized as release 1.2's is |
+| `make eco1` | ECO 1 on a rebuild of release 1.2 that passes `make rebuild-check`: the gate-level patch `eco/drop_summary.gates` connected on the spare cells, its nets routed in a session of their own with every other net held as special wiring and spliced back, then the GDS and the checksums of the stage's named outputs, in `build/eco1` |
+| `make eco-reports` | the ECO layout's own reports: the masks changed against release 1.2 layer by layer, the spare cells used with each spare flop's clock driver and gating, and the hold that a register made from each tile leaf spare flop would have at ff; `eco-reports-bad` shows them failing |
+| `make ci-eco1` | the patched copy's design check and bench through `signoff run signoff/flu_eco1.toml`, part of `make ci` |
 | `make clock-report-global-route` | the clock report on the global route's parasitics of the clock nets, against the plan targets before the detailed route, with the tree nets that run at more than twice their span |
 
 The ECO stage repairs slew, setup and hold on extracted parasitics and delays hclk clock leaves
