@@ -1240,6 +1240,45 @@ checksums of the released layout are committed in ``signoff/release_checksums.tx
 ``make rebuild-check`` compares a rebuild with them stage by stage. A metal-only change starts
 only from a rebuild that passes it.
 
+ECO 1: drop summary bit
+-----------------------
+
+ECO 1 adds STATUS bit 18, DROPPED, to release 1.2 as a change in metal alone. DROPPED is the hclk
+copy of a clk_pat flag that is set by the registered drop pulse of any site's FULL or BURST
+counter and cleared with the counters by clear sticky, so that it is 1 exactly when some DROPS
+count of the same snapshot is not zero. The flag is reset with the drop counters. It travels in
+the status snapshot through a snapshot bit and an hclk copy bit, neither of which has a reset,
+like the registers beside them. The interface specification gives the register's behaviour.
+
+The frozen design is release 1.2, whose RTL, bench and flow stay as they are. The change is kept
+in ``eco/``: patches of the RTL, model, bench and interface specification that ``make
+eco-source`` applies to a copy, and the gate-level patch ``eco/drop_summary.gates``, one line for
+each spare cell used with the nets of its pins. The patch takes 19 gates, 3 flops and 2 tie
+outputs from four groups:
+
+================  ==============  ==========================================================
+Group             Clock of flops  Function
+================  ==============  ==========================================================
+spare_clk_pat_22  clk_pat         OR of the burst drops of sites 0, 1 and 3, with its buf_8
+spare_clk_pat_16  clk_pat         the other drops, the flag with its clear, the snapshot bit
+spare_hclk_65     hclk            the copy bit behind both delay cells of the group
+spare_clk_pat_35  (none used)     STATUS read data bit 18 into the read-data buffer
+================  ==============  ==========================================================
+
+The three flops hang below free-running leaves of their clocks. They are not scanned, so the
+change adds three registers outside the chains. The snapshot bit joins the snapshot's qualified
+crossing under its spare name. In shift the copy bit's data passes the two delay cells, for the
+hold check from the clk_pat tree to the hclk tree with the clock-port skew that the top may add.
+
+``make eco1`` starts from a build that passes ``make rebuild-check``, reconnects the spare pins
+on the routed database, and routes the 44 patch nets from the DEF in a session of their own in
+which every other net is a special net with its shapes as special wires, so that no other net
+moves. The routed patch nets are spliced back into the database, whose DEF must then give each
+of them exactly the routed entry, and the GDS follows. The changed masks must be mcon, met1 to
+met5 and their vias alone. ``signoff/flu_eco1.toml`` signs the change off with the locked limits,
+the patched RTL and bench, and a frozen table against release 1.2 with only the patch nets
+excepted.
+
 Verification
 ------------
 
