@@ -9,11 +9,20 @@ include tests/scan/scan.mk
 include flow/hold_analysis.mk
 include eco/eco1.mk
 include eco/reports.mk
+include eco/own_reports.mk
 
 SIGNOFF_CONFIG := signoff/flu.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all function ci ci-function ci-formal ci-checks shift-proof shift-proof-bad
+.PHONY: all function ci ci-function ci-formal ci-checks shift-proof shift-proof-bad signoff
+
+# Release 1.2 is built and signed off first. ECO 1 then starts from it, once its every stage equals
+# the released checksums, and is signed off in turn. Both parts run even when the first fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	[ $$status = 0 ] && echo "release 1.2 and ECO 1: all sign-off checks and reports passed or are pending"; exit $$status
 
 all: views
 

@@ -2,20 +2,30 @@
 # instance  cell  pin=net ...   (eco1_* nets are new, every other net exists in release 1.2)
 
 # any of sites 0, 1 and 3 dropping into a burst, beside their drop registers in the record band
+# The o21ai keeps its A2 on the tie-low net and serves as a two-input NAND.
 spare_clk_pat_22_nor_a       sky130_fd_sc_hd__nor2_1         A=g_site[0].u_fifo.drop_burst_q B=g_site[1].u_fifo.drop_burst_q Y=eco1_burst_none_01
 spare_clk_pat_22_inverter_a  sky130_fd_sc_hd__inv_2          A=g_site[3].u_fifo.drop_burst_q Y=eco1_burst_none_3
-spare_clk_pat_22_nand_a      sky130_fd_sc_hd__nand2_1        A=eco1_burst_none_01 B=eco1_burst_none_3 Y=eco1_burst_any_013_local
+spare_clk_pat_22_oai         sky130_fd_sc_hd__o21ai_1        A1=eco1_burst_none_01 B1=eco1_burst_none_3 Y=eco1_burst_any_013_local
 # the result crosses the row channel to the flag
 spare_clk_pat_22_buffer      sky130_fd_sc_hd__buf_8          A=eco1_burst_any_013_local X=eco1_burst_any_013
 
+# full drops of sites 2 and 3 and every burst drop, in the hclk group beside the site registers
+# The o21ai keeps its A2 on the tie-low net and serves as a two-input NAND, and the buffer drives
+# the result up to the flag.
+spare_hclk_67_nor_a          sky130_fd_sc_hd__nor2_1         A=g_site[2].u_fifo.drop_full_q B=g_site[3].u_fifo.drop_full_q Y=eco1_none_23
+spare_hclk_67_nor_b          sky130_fd_sc_hd__nor2_1         A=g_site[2].u_fifo.drop_burst_q B=eco1_burst_any_013 Y=eco1_burst_none
+spare_hclk_67_oai            sky130_fd_sc_hd__o21ai_1        A1=eco1_none_23 B1=eco1_burst_none Y=eco1_some_local
+spare_hclk_67_buffer         sky130_fd_sc_hd__buf_8          A=eco1_some_local X=eco1_some
+
+# clear sticky of site 0, buffered beside its register
+spare_clk_pat_48_buffer      sky130_fd_sc_hd__buf_8          A=g_site[0].u_fifo.clear_q X=eco1_clear_far
+
 # drop flag, set by any drop pulse and cleared with the drop counters
-spare_clk_pat_16_nor_a       sky130_fd_sc_hd__nor2_1         A=g_site[0].u_fifo.drop_full_q B=g_site[2].u_fifo.drop_full_q Y=eco1_full_none_02
-spare_clk_pat_16_nor_b       sky130_fd_sc_hd__nor2_1         A=g_site[1].u_fifo.drop_full_q B=g_site[3].u_fifo.drop_full_q Y=eco1_full_none_13
-spare_clk_pat_16_nand_a      sky130_fd_sc_hd__nand2_1        A=eco1_full_none_02 B=eco1_full_none_13 Y=eco1_full_any
-spare_clk_pat_16_oai         sky130_fd_sc_hd__o21ai_1        A1=g_site[2].u_fifo.drop_burst_q A2=eco1_burst_any_013 B1=eco1_clk_pat_16_high Y=eco1_burst_none
-spare_clk_pat_16_inverter_a  sky130_fd_sc_hd__inv_2          A=g_site[0].u_fifo.clear_q Y=eco1_clear_n
-spare_clk_pat_16_aoi         sky130_fd_sc_hd__a21oi_1        A1=eco1_dropped A2=eco1_clear_n B1=eco1_full_any Y=eco1_dropped_kept_n
-spare_clk_pat_16_nand_b      sky130_fd_sc_hd__nand2_1        A=eco1_dropped_kept_n B=eco1_burst_none Y=eco1_dropped_next
+# The o21ai with B1 high serves as a NOR gate.
+spare_clk_pat_16_oai         sky130_fd_sc_hd__o21ai_1        A1=g_site[0].u_fifo.drop_full_q A2=g_site[1].u_fifo.drop_full_q B1=eco1_clk_pat_16_high Y=eco1_none_01
+spare_clk_pat_16_inverter_a  sky130_fd_sc_hd__inv_2          A=eco1_clear_far Y=eco1_clear_n
+spare_clk_pat_16_aoi         sky130_fd_sc_hd__a21oi_1        A1=eco1_dropped A2=eco1_clear_n B1=eco1_some Y=eco1_dropped_kept_n
+spare_clk_pat_16_nand_b      sky130_fd_sc_hd__nand2_1        A=eco1_dropped_kept_n B=eco1_none_01 Y=eco1_dropped_next
 spare_clk_pat_16_flop_a      sky130_fd_sc_hd__dfrtp_1        D=eco1_dropped_next RESET_B=net6056 Q=eco1_dropped
 
 # status snapshot bit, loaded with the snapshot and without reset

@@ -84,15 +84,38 @@ export SHIFT_SDC := constraints/flu_shift.sdc
 stage_key = $(firstword $(shell { cat $(1) 2>/dev/null; echo '$(2)'; } | sha256sum))
 
 # stage checksums
-# Each stage's databases, netlists, GDS and parasitics are hashed into reports/stage_checksums.txt,
-# one line a file, so that a rebuild can be compared with the release stage by stage. OpenROAD
-# writes the wall clock into the *DATE line of every SPEF, so a SPEF is hashed without that line.
+# Each stage's own databases, netlists, GDS and parasitics, named below, are hashed into
+# reports/stage_checksums.txt, one line a file, so that a rebuild can be compared with the release
+# stage by stage. A named output that is missing fails the stage. OpenROAD writes the wall clock
+# into the *DATE line of every SPEF, so a SPEF is hashed without that line.
+ECO_ROUND_SPEF = $(foreach corner,ff ss tt,reports/eco_$(1)_round$(2)_$(corner).spef)
+STAGE_OUTPUTS_0_kit :=
+STAGE_OUTPUTS_1_synth := synth/flu.v
+STAGE_OUTPUTS_2_floorplan := 2_floorplan.odb
+STAGE_OUTPUTS_3_scan := 3_scan.odb
+STAGE_OUTPUTS_4_global_place := 4_global_place.odb
+STAGE_OUTPUTS_4_stitch := 4_stitch.odb
+STAGE_OUTPUTS_4_spares := 4_spares.odb
+STAGE_OUTPUTS_5_place := 5_place.odb
+STAGE_OUTPUTS_6_cts := 6_1_cts.odb 6_cts.odb
+STAGE_OUTPUTS_7_global_route := 7_global_route.odb
+STAGE_OUTPUTS_7_1_route := 7_1_route.odb
+STAGE_OUTPUTS_7_route := 7_route.odb
+STAGE_OUTPUTS_8_eco := 7_route_named.odb 8_1_eco.odb 8_eco.odb reports/eco_func_ff.spef \
+    $(call ECO_ROUND_SPEF,func,1) $(call ECO_ROUND_SPEF,func,2) $(call ECO_ROUND_SPEF,func,3) \
+    reports/eco_func_ss.spef reports/eco_func_tt.spef reports/eco_shift_ff.spef $(call ECO_ROUND_SPEF,shift,1) \
+    reports/eco_shift_ss.spef reports/eco_shift_tt.spef reports/open_nets_ss.spef
+STAGE_OUTPUTS_8_antenna := 8_antenna.odb reports/open_nets_ss.spef
+STAGE_OUTPUTS_9_finish := final.def final.gds final.odb final.v final_supplies.v
+STAGE_OUTPUTS_10_views := readback/flu_top.v views/flu.gds views/flu.v views/flu_ff_n40C_1v95.spef \
+    views/flu_ss_100C_1v60.spef views/flu_supplies.v views/flu_tt_025C_1v80.spef
+
 record_checksums = { sed -i '/^$(1) /d' $(FLU_BUILD)/reports/stage_checksums.txt 2>/dev/null; \
-    find $(FLU_BUILD) -maxdepth 2 -type f -newer $(FLU_BUILD)/logs/$(1).start \
-        \( -name '*.odb' -o -name '*.v' -o -name '*.def' -o -name '*.gds' -o -name '*.spef' \) | LC_ALL=C sort | \
-    while read -r file; do \
+    for name in $(sort $(STAGE_OUTPUTS_$(1))); do \
+        file=$(FLU_BUILD)/$$name; \
+        [ -f $$file ] || { echo "$(1): named output $$name is missing" >&2; exit 1; }; \
         case $$file in *.spef) digest=$$(sed '/^\*DATE /d' $$file | sha256sum) ;; *) digest=$$(sha256sum < $$file) ;; esac; \
-        echo "$(1) $${digest%% *} $${file\#$(FLU_BUILD)/}"; \
+        echo "$(1) $${digest%% *} $$name"; \
     done >> $(FLU_BUILD)/reports/stage_checksums.txt; }
 
 # spare listing of a stage's database, compared with the one written where the spares were placed

@@ -298,7 +298,7 @@ spares-bad: $(FLU_BUILD)/9_finish.stamp
 SIGNOFF_OUT := build/signoff/flu
 SIGNOFF_LOG := $(FLU_BUILD)/logs/signoff_run.log
 
-signoff: $(FLU_BUILD)/9_finish.stamp
+signoff-release: $(FLU_BUILD)/9_finish.stamp
 	@failed=""; rm -f $(SIGNOFF_LOG).status; \
 	{ signoff run signoff/flu.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } & \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
@@ -312,4 +312,4 @@ signoff: $(FLU_BUILD)/9_finish.stamp
 	wait; cat $(SIGNOFF_LOG); \
 	[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "all sign-off checks and reports passed or are pending"
+	echo "all sign-off checks and reports of release 1.2 passed or are pending"

@@ -121,6 +121,7 @@ except = [
     "eco1_burst_none",
     "eco1_burst_none_01",
     "eco1_burst_none_3",
+    "eco1_clear_far",
     "eco1_clear_n",
     "eco1_clk_pat_16_high",
     "eco1_copy_dropped",
@@ -128,16 +129,17 @@ except = [
     "eco1_dropped",
     "eco1_dropped_kept_n",
     "eco1_dropped_next",
-    "eco1_full_any",
-    "eco1_full_none_02",
-    "eco1_full_none_13",
     "eco1_hclk_65_high",
+    "eco1_none_01",
+    "eco1_none_23",
     "eco1_read_data_18",
     "eco1_read_data_18_n",
     "eco1_snapshot_dropped",
     "eco1_snapshot_dropped_delay_a",
     "eco1_snapshot_dropped_delay_b",
     "eco1_snapshot_dropped_next",
+    "eco1_some",
+    "eco1_some_local",
     "eco1_status_load",
     "eco1_status_valid_n",
     "g_site[0].u_fifo.clear_q",
@@ -155,9 +157,11 @@ except = [
     "spare_clk_pat_16_low",
     "spare_clk_pat_22_low",
     "spare_clk_pat_35_low",
-    "spare_hclk_65_low"
+    "spare_clk_pat_48_low",
+    "spare_hclk_65_low",
+    "spare_hclk_67_low"
 ]
-reason = "the patch nets of ECO 1 (eco/drop_summary.gates): the new nets, the existing nets that gain a spare pin, the tie nets of the four spare groups used, and the read-data net that the new gate now drives"
+reason = "the patch nets of ECO 1 (eco/drop_summary.gates): the new nets, the existing nets that gain a spare pin, the tie nets of the spare groups used, and the read-data net that the new gate now drives"
 
 [[goal]]
 figure = "cells_added"
@@ -177,4 +181,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 48
