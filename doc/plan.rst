@@ -1253,31 +1253,49 @@ like the registers beside them. The interface specification gives the register's
 The frozen design is release 1.2, whose RTL, bench and flow stay as they are. The change is kept
 in ``eco/``: patches of the RTL, model, bench and interface specification that ``make
 eco-source`` applies to a copy, and the gate-level patch ``eco/drop_summary.gates``, one line for
-each spare cell used with the nets of its pins. The patch takes 19 gates, 3 flops and 2 tie
-outputs from four groups:
+each spare cell used with the nets of its pins. The patch takes 21 gates, 3 flops, 2 tie outputs
+and 1 diode from seven groups:
 
 ================  ==============  ==========================================================
 Group             Clock of flops  Function
 ================  ==============  ==========================================================
 spare_clk_pat_22  clk_pat         OR of the burst drops of sites 0, 1 and 3, with its buf_8
-spare_clk_pat_16  clk_pat         the other drops, the flag with its clear, the snapshot bit
+spare_hclk_67     (none used)     OR of the full drops of sites 2 and 3, the burst drop of
+                                  site 2 and the OR from clk_pat_22, with its buf_8
+spare_clk_pat_48  (none used)     buf_8 for site 0's clear sticky
+spare_clk_pat_16  clk_pat         full drops of sites 0 and 1, the flag with its clear, the
+                                  snapshot bit, a diode on the long input from spare_hclk_67
 spare_hclk_65     hclk            the copy bit behind both delay cells of the group
 spare_clk_pat_35  (none used)     STATUS read data bit 18 into the read-data buffer
 ================  ==============  ==========================================================
 
-The three flops hang below free-running leaves of their clocks. They are not scanned, so the
-change adds three registers outside the chains. The snapshot bit joins the snapshot's qualified
-crossing under its spare name. In shift the copy bit's data passes the two delay cells, for the
-hold check from the clk_pat tree to the hclk tree with the clock-port skew that the top may add.
+The first gate of each drop input sits near the drop registers, because the registers' flops are
+weak and a branch of 150 um or more breaks the 0.75 ns slew limit at ss. Gates whose pins released
+met1 covers are not used. The three flops hang below free-running leaves of their clocks. They
+are not scanned, so the change adds three registers outside the chains. The snapshot bit joins
+the snapshot's qualified crossing under its spare name. In shift the copy bit's data passes the
+two delay cells, for the hold check from the clk_pat tree to the hclk tree with the clock-port
+skew that the top may add.
 
-``make eco1`` starts from a build that passes ``make rebuild-check``, reconnects the spare pins
-on the routed database, and routes the 44 patch nets from the DEF in a session of their own in
-which every other net is a special net with its shapes as special wires, so that no other net
-moves. The routed patch nets are spliced back into the database, whose DEF must then give each
-of them exactly the routed entry, and the GDS follows. The changed masks must be mcon, met1 to
-met5 and their vias alone. ``signoff/flu_eco1.toml`` signs the change off with the locked limits,
-the patched RTL and bench, and a frozen table against release 1.2 with only the patch nets
-excepted.
+``make eco1`` starts from a build that passes ``make rebuild-check`` and reconnects the spare pins
+on the routed database. The 48 patch nets are then routed from the DEF in a session of their
+own, in which every other net is a special net with its shapes as special wires, so that no other
+net moves:
+
+- a released net that gains a load and loses none keeps its wiring, and the router adds a branch
+  from its segments nearest the new load;
+- a released net that loses a pin (the tie nets, and the read-data net whose buffer the new gate
+  drives) keeps the li1-to-met1 via of every pin that stays, so that li1 stays as released, and is
+  routed again from those vias;
+- clock wires on met2 to met5 keep a 1 um keep-out, so that no patch wire runs beside a clock
+  trunk and the clock tree's parasitics stay as released.
+
+The routed patch nets are spliced back into the database, whose DEF must then give each of them
+exactly the routed entry. The splice checks antennas and the met1 minimum area at the kept vias,
+and the GDS and the hand-off views follow. The changed masks must be mcon, met1 to met5 and their
+vias alone. ``signoff/flu_eco1.toml`` signs the change off with the locked limits, the patched
+RTL and bench, and a frozen table against release 1.2 with only the patch nets excepted.
+``make signoff`` signs off release 1.2 first and then ECO 1, each with its own reports.
 
 Verification
 ------------

@@ -13,7 +13,7 @@ spare_clk_pat_22_buffer      sky130_fd_sc_hd__buf_8          A=eco1_burst_any_01
 # The o21ai keeps its A2 on the tie-low net and serves as a two-input NAND, and the buffer drives
 # the result up to the flag.
 spare_hclk_67_nor_a          sky130_fd_sc_hd__nor2_1         A=g_site[2].u_fifo.drop_full_q B=g_site[3].u_fifo.drop_full_q Y=eco1_none_23
-spare_hclk_67_nor_b          sky130_fd_sc_hd__nor2_1         A=g_site[2].u_fifo.drop_burst_q B=eco1_burst_any_013 Y=eco1_burst_none
+spare_hclk_67_nor_b          sky130_fd_sc_hd__nor2_1         A=eco1_burst_any_013 B=g_site[2].u_fifo.drop_burst_q Y=eco1_burst_none
 spare_hclk_67_oai            sky130_fd_sc_hd__o21ai_1        A1=eco1_none_23 B1=eco1_burst_none Y=eco1_some_local
 spare_hclk_67_buffer         sky130_fd_sc_hd__buf_8          A=eco1_some_local X=eco1_some
 
@@ -23,6 +23,8 @@ spare_clk_pat_48_buffer      sky130_fd_sc_hd__buf_8          A=g_site[0].u_fifo.
 # drop flag, set by any drop pulse and cleared with the drop counters
 # The o21ai with B1 high serves as a NOR gate.
 spare_clk_pat_16_oai         sky130_fd_sc_hd__o21ai_1        A1=g_site[0].u_fifo.drop_full_q A2=g_site[1].u_fifo.drop_full_q B1=eco1_clk_pat_16_high Y=eco1_none_01
+# the long branch from the hclk group breaks the met2 side-area ratio at the AOI without a diode
+spare_clk_pat_16_diode_a     sky130_fd_sc_hd__diode_2        DIODE=eco1_some
 spare_clk_pat_16_inverter_a  sky130_fd_sc_hd__inv_2          A=eco1_clear_far Y=eco1_clear_n
 spare_clk_pat_16_aoi         sky130_fd_sc_hd__a21oi_1        A1=eco1_dropped A2=eco1_clear_n B1=eco1_some Y=eco1_dropped_kept_n
 spare_clk_pat_16_nand_b      sky130_fd_sc_hd__nand2_1        A=eco1_dropped_kept_n B=eco1_none_01 Y=eco1_dropped_next

@@ -19,6 +19,8 @@ block = design.getBlock()
 
 with open(f"{build}/patch_nets.txt") as lines:
     patch_nets = {line.strip() for line in lines if line.strip()}
+patch_pins = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+              for box in (iterm.getBBox() for name in patch_nets for iterm in block.findNet(name).getITerms())]
 
 
 # held nets
@@ -105,10 +107,19 @@ with open(f"{build}/branch_nets.txt") as lines:
 print(f"branches: {branches}")
 
 # A patch wire beside a clock wire on its layer would add coupling to the clock tree, whose report
-# must stay as released, so the patch keeps 1 um from clock wires on met2 to met5.
+# must stay as released, so the patch keeps 1 um from clock wires on met2 to met5, except within
+# 3 um of a patch pin, where the keep-out could close the pin's only access.
 CLOCK_KEEPOUT = 1000
 CLOCK_KEEPOUT_LAYERS = ("met2", "met3", "met4", "met5")
+PIN_CLEARANCE = 3000
 keepouts = 0
+
+
+def near_patch_pin(rect):
+    return any(rect[0] < pin[2] + PIN_CLEARANCE and pin[0] - PIN_CLEARANCE < rect[2]
+               and rect[1] < pin[3] + PIN_CLEARANCE and pin[1] - PIN_CLEARANCE < rect[3] for pin in patch_pins)
+
+
 held = 0
 held_shapes = 0
 for net in sorted(block.getNets(), key=lambda net: net.getName()):
@@ -128,9 +139,10 @@ for net in sorted(block.getNets(), key=lambda net: net.getName()):
             odb.dbSBox_create(swire, *shape, "NONE")
             if net.getSigType() == "CLOCK" and shape[0].getName() in CLOCK_KEEPOUT_LAYERS:
                 layer, x1, y1, x2, y2 = shape
-                odb.dbObstruction.create(block, layer, x1 - CLOCK_KEEPOUT, y1 - CLOCK_KEEPOUT,
-                                         x2 + CLOCK_KEEPOUT, y2 + CLOCK_KEEPOUT)
-                keepouts += 1
+                keepout = (x1 - CLOCK_KEEPOUT, y1 - CLOCK_KEEPOUT, x2 + CLOCK_KEEPOUT, y2 + CLOCK_KEEPOUT)
+                if not near_patch_pin(keepout):
+                    odb.dbObstruction.create(block, layer, *keepout)
+                    keepouts += 1
         held_shapes += 1
     odb.dbWire.destroy(wire)
     net.setSpecial()
