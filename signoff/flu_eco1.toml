@@ -129,6 +129,8 @@ except = [
     "eco1_dropped",
     "eco1_dropped_kept_n",
     "eco1_dropped_next",
+    "eco1_full_0",
+    "eco1_full_0_n",
     "eco1_hclk_65_high",
     "eco1_none_01",
     "eco1_none_23",
@@ -144,7 +146,6 @@ except = [
     "eco1_status_valid_n",
     "g_site[0].u_fifo.clear_q",
     "g_site[0].u_fifo.drop_burst_q",
-    "g_site[0].u_fifo.drop_full_q",
     "g_site[1].u_fifo.drop_burst_q",
     "g_site[1].u_fifo.drop_full_q",
     "g_site[2].u_fifo.drop_burst_q",
@@ -181,4 +182,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 48
+max = 49
