@@ -22,9 +22,12 @@ spare_clk_pat_48_buffer      sky130_fd_sc_hd__buf_8          A=g_site[0].u_fifo.
 
 # drop flag, set by any drop pulse and cleared with the drop counters
 # The o21ai with B1 high serves as a NOR gate.
-# Site 0's full drop is taken from the register's free Q_N, since its Q net is at the slew limit.
-# The XOR with B high inverts it back.
-g_site[0].u_fifo.drop_full_q$_DFF_PN0_  sky130_fd_sc_hd__sdfrbp_1  Q_N=eco1_full_0_n
+# Site 0's full drop is taken from the register's free Q_N, since its Q net is at the slew limit,
+# and the buf_8 of the group beside the register drives it down to the flag, where the XOR with B
+# high inverts it back.
+g_site[0].u_fifo.drop_full_q$_DFF_PN0_  sky130_fd_sc_hd__sdfrbp_1  Q_N=eco1_full_0_n_local
+spare_clk_pat_51_buffer      sky130_fd_sc_hd__buf_8          A=eco1_full_0_n_local X=eco1_full_0_n
+spare_clk_pat_16_diode_b     sky130_fd_sc_hd__diode_2        DIODE=eco1_full_0_n
 spare_clk_pat_16_xor         sky130_fd_sc_hd__xor2_1         A=eco1_full_0_n B=eco1_clk_pat_16_high X=eco1_full_0
 spare_clk_pat_16_oai         sky130_fd_sc_hd__o21ai_1        A1=eco1_full_0 A2=g_site[1].u_fifo.drop_full_q B1=eco1_clk_pat_16_high Y=eco1_none_01
 # the long branch from the hclk group breaks the met2 side-area ratio at the AOI without a diode

@@ -89,3 +89,11 @@ signoff-eco1:
 	[ "$$(cat $(ECO_SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "all sign-off checks and reports of ECO 1 passed or are pending"
+
+# the ECO's stage checksums against the committed ones
+ECO_RELEASED_CHECKSUMS := signoff/eco1_checksums.txt
+
+.PHONY: eco1-rebuild-check
+
+eco1-rebuild-check:
+	@$(PYTHON) scripts/compare_checksums.py $(ECO_RELEASED_CHECKSUMS) $(ECO_BUILD)/reports/stage_checksums.txt
