@@ -422,11 +422,10 @@ signoff from a clean checkout*).
        spare flop joining its nearest register's group, none is left. clk_pat skew is 0.483 ns,
        and the spare listing was unchanged after every stage.
 
-Results of ECO 1 so far
------------------------
+Results of ECO 1
+----------------
 
-ECO 1 is not yet routed clean, so only the cases that need no finished layout were measured
-(runs record *ECO 1: first patch routing*).
+Measured on the ECO layout of commit c8ab8b1 (runs record *ECO 1: patch routing and sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -435,19 +434,22 @@ ECO 1 is not yet routed clean, so only the cases that need no finished layout we
    * - Case
      - Result
    * - S
-     - The three spare flops of the patch (spare_clk_pat_16_flop_a and flop_b, spare_hclk_65_flop_a)
-       hang below free-running leaves. The bench drops with the buffer full and no FIFO write
-       pass on the patched RTL. The gate-level simulation of the ECO netlist has not run.
+     - The three spare flops of the patch hang below free-running leaves (``make eco-spare-use``
+       passes). The bench, with drops while the buffer is full and no FIFO write, passes on the
+       patched RTL and in gate simulation of the ECO netlist (gatesim 24 of 24).
    * - T
-     - The bench cases for ``rst_pat_n`` at six phases of a refresh pass on the patched RTL, and
-       fail on a copy whose snapshot bit is reset.
+     - The bench cases for ``rst_pat_n`` during a refresh pass on the patched RTL and on the ECO
+       netlist, and fail on a copy whose snapshot bit is reset.
    * - U
-     - Not measured: no ECO layout has been timed.
+     - Sign-off crossings pass with the snapshot bit under its spare name, and shift timing
+       passes at every corner. The copy bit's shift hold at ff is +0.338 ns, and the views stage
+       gives a shift port-skew allowance of 1.10 ns at ff from clk_pat to hclk on the first clean
+       layout. The shift proof passes.
    * - V
-     - On a first trial layout whose held nets were mistakenly not held, the frozen check passed
-       with every net outside the 44 patch nets unchanged, while routing found 246 shorts. With
-       the nets held, the patch routes with 9 violations left at blocked spare pins.
+     - Frozen passes with 51 nets rerouted, all patch nets, and no cell added, removed, resized or
+       moved. The clock report at ss differs from release 1.2 by 3 to 4 ps on hclk, through
+       coupling from patch wires; this stays open.
    * - W
-     - The mask comparison of that trial layout found li1 changed by 9 slivers of 5 nm where
-       vias of the rerouted tie nets moved.
+     - A plain XOR of li1 between the two GDS files finds no difference, while ``make
+       eco-mask-compare`` still reports 6 li1 polygons (0.0073 um2); this stays open.
 

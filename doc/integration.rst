@@ -569,6 +569,37 @@ A metal-only change proceeds as follows.
 6. Run ``make signoff`` on the changed database and compare the spare listing before and after:
    only the spares used may differ, and no cell may have moved.
 
+ECO 1: DROPPED status bit
+-------------------------
+
+ECO 1 adds STATUS bit 18, DROPPED, in metal alone. The bit is 1 exactly when some DROPS count of
+the same status snapshot is not zero; the interface specification gives its behaviour. The ECO
+layout is ``make eco1`` on the release 1.2 database, and its masks and spares are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ECO 1
+   * - masks to order
+     - mcon, met1, via, met2, via2, met3, via3 and met4; met5, via4, li1 and every base layer
+       are as released (the mask comparison, and for li1 a plain XOR of the two GDS files, since the
+       comparison report still flags li1)
+   * - registers outside the scan chains
+     - ``spare_clk_pat_16_flop_a`` (the flag, clk_pat, reset with the drop counters),
+       ``spare_clk_pat_16_flop_b`` (the snapshot bit, clk_pat, no reset),
+       ``spare_hclk_65_flop_a`` (the hclk copy, no reset); a chip test program must not expect
+       them in any chain
+   * - spares used
+     - 30 cells of seven groups (23 gates, 3 flops, 2 tie cells, 2 diodes), listed in
+       ``eco/drop_summary.gates``; the unused Q_N of site 0's full drop register now drives a net
+   * - spares left
+     - 1,262 of the 1,292 group and tile leaf cells, 153 of the 156 spare flops, and the 1,776
+       filler diodes
+   * - ports, pins, outline, views
+     - unchanged; the timing models and SPEF are written again from the ECO layout
+
 What rests on the typical-only SRAM view
 ----------------------------------------
 

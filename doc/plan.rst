@@ -1253,8 +1253,8 @@ like the registers beside them. The interface specification gives the register's
 The frozen design is release 1.2, whose RTL, bench and flow stay as they are. The change is kept
 in ``eco/``: patches of the RTL, model, bench and interface specification that ``make
 eco-source`` applies to a copy, and the gate-level patch ``eco/drop_summary.gates``, one line for
-each spare cell used with the nets of its pins. The patch takes 22 gates, 3 flops, 2 tie outputs
-and 1 diode from six groups, and the free Q_N output of site 0's full drop register:
+each spare cell used with the nets of its pins. The patch takes 23 gates, 3 flops, 2 tie outputs
+and 2 diodes from seven groups, and the free Q_N output of site 0's full drop register:
 
 ================  ==============  ==========================================================
 Group             Clock of flops  Function
@@ -1263,9 +1263,10 @@ spare_clk_pat_22  clk_pat         OR of the burst drops of sites 0, 1 and 3, wit
 spare_hclk_67     (none used)     OR of the full drops of sites 2 and 3, the burst drop of
                                   site 2 and the OR from clk_pat_22, with its buf_8
 spare_clk_pat_48  (none used)     buf_8 for site 0's clear sticky
+spare_clk_pat_51  (none used)     buf_8 for the Q_N of site 0's full drop register
 spare_clk_pat_16  clk_pat         full drops of sites 0 and 1 (site 0's from Q_N through the
-                                  XOR), the flag with its clear, the snapshot bit, a diode on
-                                  the long input from spare_hclk_67
+                                  XOR), the flag with its clear, the snapshot bit, diodes on
+                                  the long inputs from spare_hclk_67 and spare_clk_pat_51
 spare_hclk_65     hclk            the copy bit behind both delay cells of the group
 spare_clk_pat_35  (none used)     STATUS read data bit 18 into the read-data buffer
 ================  ==============  ==========================================================
@@ -1273,7 +1274,7 @@ spare_clk_pat_35  (none used)     STATUS read data bit 18 into the read-data buf
 The first gate of each drop input sits near the drop registers, because the registers' flops are
 weak and a branch of 150 um or more breaks the 0.75 ns slew limit at ss. Site 0's full drop net
 already carries a long scan route, and a branch of 85 um to the flag took it to 0.755 ns, so that
-drop is taken from the register's unused Q_N instead. Gates whose pins released
+drop is taken from the register's unused Q_N, buffered in the nearest group. Gates whose pins released
 met1 covers are not used. The three flops hang below free-running leaves of their clocks. They
 are not scanned, so the change adds three registers outside the chains. The snapshot bit joins
 the snapshot's qualified crossing under its spare name. In shift the copy bit's data passes the
@@ -1281,7 +1282,7 @@ two delay cells, for the hold check from the clk_pat tree to the hclk tree with 
 skew that the top may add.
 
 ``make eco1`` starts from a build that passes ``make rebuild-check`` and reconnects the spare pins
-on the routed database. The 49 patch nets are then routed from the DEF in a session of their
+on the routed database. The 51 patch nets are then routed from the DEF in a session of their
 own, in which every other net is a special net with its shapes as special wires, so that no other
 net moves:
 

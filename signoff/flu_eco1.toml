@@ -131,6 +131,7 @@ except = [
     "eco1_dropped_next",
     "eco1_full_0",
     "eco1_full_0_n",
+    "eco1_full_0_n_local",
     "eco1_hclk_65_high",
     "eco1_none_01",
     "eco1_none_23",
@@ -159,6 +160,7 @@ except = [
     "spare_clk_pat_22_low",
     "spare_clk_pat_35_low",
     "spare_clk_pat_48_low",
+    "spare_clk_pat_51_low",
     "spare_hclk_65_low",
     "spare_hclk_67_low"
 ]
@@ -182,4 +184,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 51

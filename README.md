@@ -50,14 +50,18 @@ SRAMs, power, IR drop) are estimates.
 
 ## Status and release
 
-**Release 1.3 (ECO 1, the DROPPED status bit as a change in metal alone) is not made.** The
-patched RTL, interface specification, model and bench (`eco/`) pass the bench, coverage and
-mutants, the gate-level patch on the spare cells is written, and `make eco1` connects it on the
-release 1.2 database after `make rebuild-check`. Its patch routing, with every other net held as
-special wiring, still leaves 9 violations at spare pins whose access held met1 wires block, so
-the stage stops and `signoff/flu_eco1.toml` has not been run on an ECO layout. The open items
-stand in `signoff/pending` (runs record *ECO 1: first patch routing*). Release 1.2 below is
-unchanged and `make` still builds it.
+**Release 1.3 (ECO 1, the DROPPED status bit as a change in metal alone) is not made.** `make
+eco1` now builds the ECO layout from a release 1.2 build that passes `make rebuild-check`: the
+patch on 30 spare cells (`eco/drop_summary.gates`) routes with no violation while every other
+net is held, li1 and the base layers stay as released, and no cell is added, removed, resized or
+moved. Its stage checksums are committed in `signoff/eco1_checksums.txt`, and a second build in
+another checkout wrote the same 16 files (`make eco1-rebuild-check`). `signoff run signoff/flu_eco1.toml` on that layout ended `SIGNOFF PASS flu_eco1: 30 passed`, with equiv, gate simulation, frozen (no cell added, removed, resized or moved) and the goals passing. What is not
+signed off stands in `signoff/pending`: the clock report of the ECO layout differs from release
+1.2 by 3 ps on hclk, because patch wires couple to hclk wires; `make eco-mask-compare` still
+reports li1 as changed where a plain XOR of the two GDS files finds li1 equal; the tile leaf
+flop hold estimate of release 1.2 stands; and `make signoff` has not run from a clean checkout
+through both configurations (runs record *ECO 1: patch routing and sign-off*). Release 1.2 below
+is unchanged and `make` still builds it.
 
 **Release 1.2 is signed off.** `make signoff` from a clean checkout of commit `745ac30` with an
 empty build folder on 8 threads ended `SIGNOFF PASS flu: 30 passed; not applicable: frozen,
@@ -113,7 +117,7 @@ macros at `$PDK_ROOT`, and the OpenROAD flow platform files at `$FLOW_HOME`. Res
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the tile proof and its failing copies, the four-state reset simulation, the flow through global placement with the early sign-off run, the floorplan check and the shift proof, and the bench of the ECO 1 copy |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching and placement with repair |
 | `make` | the whole flow: the above, clock trees, routing, the ECO stage, finish with GDS, and the hand-off views |
-| `make signoff` | the whole flow, then `signoff run signoff/flu.toml` and the project's own reports (clock insertion and skew, hold at tt and hold-cell share, hold analysis, utilization, four-state simulation, scan shift simulation) |
+| `make signoff` | release 1.2 and then ECO 1: `make signoff-release` (the whole flow, `signoff run signoff/flu.toml` and the project's own reports: clock insertion and skew, hold at tt and hold-cell share, hold analysis, utilization, four-state simulation, scan shift simulation), then `make signoff-eco1` (`make eco1`, `signoff run signoff/flu_eco1.toml`, the same reports on the ECO layout compared with release 1.2 by `make eco1-own-reports`, and `make eco-reports`) |
 | `make formal`, `make formal-bad` | the bounded proof of the tile merge, and the proof failing on broken copies |
 | `make fourstate`, `make fourstate-bad` | the four-state reset simulation in Icarus, and its failure on a broken copy |
 | `make global-route`, `make route` | the flow up to global routing with repair and antenna diodes, and up to the detailed route with its antenna rounds (saved after the detailed route, so that the rounds restart from it) |
@@ -127,7 +131,8 @@ macros at `$PDK_ROOT`, and the OpenROAD flow platform files at `$FLOW_HOME`. Res
 | `make spares` | the listing of every spare cell of the final layout with its place, zone and clock, counts and area by zone, and the checks that every spare is fixed, every register lies within 300 um of a spare flop of its clock and every tile leaf has its spare flop; `spares-bad` shows it failing |
 | `make rebuild-check` | the stage checksums of the build compared stage by stage with the released ones in `signoff/release_checksums.txt`; a metal-only change starts only from a rebuild that passes it; `rebuild-check-bad` shows it failing |
 | `make eco-source`, `make eco-synth` | the RTL, interface specification, model and bench with ECO 1's patches from `eco/` applied, in `build/eco1/src`, and that RTL synthesized as release 1.2's is |
-| `make eco1` | ECO 1 on a rebuild of release 1.2 that passes `make rebuild-check`: the gate-level patch `eco/drop_summary.gates` connected on the spare cells, its nets routed in a session of their own with every other net held as special wiring and spliced back, then the GDS and the checksums of the stage's named outputs, in `build/eco1` |
+| `make eco1` | ECO 1 on a rebuild of release 1.2 that passes `make rebuild-check`: the gate-level patch `eco/drop_summary.gates` connected on the spare cells, its nets routed in a session of their own with every other net held as special wiring (released nets that gain a load keep their wiring and get a branch, released pins keep their vias, clock wires keep a 1 um keep-out), spliced back with antenna and met1 area checks, then the GDS, the hand-off views and the checksums of the stage's named outputs, in `build/eco1`; `make eco1-rebuild-check` compares them with `signoff/eco1_checksums.txt` |
+| `make eco1-own-reports` | the release 1.2 own reports on the ECO layout, each compared with release 1.2 where ECO 1 must not change it; `eco1-own-reports-bad` shows the comparisons failing |
 | `make eco-reports` | the ECO layout's own reports: the masks changed against release 1.2 layer by layer, the spare cells used with each spare flop's clock driver and gating, and the hold that a register made from each tile leaf spare flop would have at ff; `eco-reports-bad` shows them failing |
 | `make ci-eco1` | the patched copy's design check and bench through `signoff run signoff/flu_eco1.toml`, part of `make ci` |
 | `make clock-report-global-route` | the clock report on the global route's parasitics of the clock nets, against the plan targets before the detailed route, with the tree nets that run at more than twice their span |
