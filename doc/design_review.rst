@@ -133,8 +133,9 @@ or the drop analysis with feeds at the die edge.
        ``rst_drain_n`` is asserted. Their words are already cleared in the tiles, and the flush
        discards them without a trace.
      - moderate
-     - A reset of either domain aborts the sweep and sets ABORTED. The interface specification
-       states which records a reset discards.
+     - A reset of either domain aborts the sweep and sets ABORTED, unless an hclk reset has
+       already made hclk forget the sweep. The interface specification states which records a
+       reset discards and that the words already swept stay cleared.
      - ``test=reset_drain``, ``test=reset_pat``
    * - 15
      - The FIFO depth is chosen to reach a cell count, which adds cells for size alone.

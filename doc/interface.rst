@@ -137,8 +137,10 @@ results with addresses that were sampled before the event, so a pattern should s
 cycles after either.
 
 A 32-bit cycle counter runs on every clk_pat cycle. It reads 0 for the vector paired with a
-``pg_start`` of 1 and counts up by one for each following cycle, wrapping at 2\ :sup:`32`. It
-starts from 0 when the pattern domain leaves reset. A record carries its low 24 bits.
+``pg_start`` of 1, whether or not any ``cmp_valid`` bit is set in that cycle, and counts up by one
+for each following cycle, wrapping at 2\ :sup:`32`. After a pattern reset, until a ``pg_start`` is
+paired, the vector sampled at the first clk_pat edge after the domain leaves reset reads 2. A
+record carries its low 24 bits.
 
 The cell size is programmed by three applied fields: ROW_SHIFT (0 to 17), COLUMN_SHIFT (0 to 10)
 and ROW_BITS (0 to 7). The 7-bit cell index is
@@ -430,7 +432,8 @@ Register map
      - WO
      - clear sticky pins and drop counters
 
-Command registers read as zero. The data written to them is ignored.
+Command registers read as zero. The data written to them is ignored. PIN_MASKn, DELAY and CELL
+reset to 0.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -494,13 +497,15 @@ in flight at a time, so commands act in the order written.
      - Refused (REFUSED set, nothing done) when
    * - arm
      - capture is armed
-     - no apply has acted since the last pattern reset
+     - no apply has acted since the last pattern reset, or a sweep is running (possible only after
+       an hclk reset)
    * - disarm
      - capture is disarmed; vectors already past the capture stage complete their merge and records
      - never
    * - apply
      - the pattern domain copies PIN_MASK0 to 3, DELAY and CELL, as they were at the apply write,
-       into the applied set, and sets CONFIGURED
+       including a configuration write directly before the apply write, into the applied set,
+       and sets CONFIGURED
      - capture is armed
    * - dump, clear, dump and clear
      - sweeps all eight tiles (below)
@@ -564,12 +569,15 @@ accepts a transfer while the logic behind it is in reset: ``cmp_valid`` is ignor
        running sweep is aborted and sets ABORTED, and a sweep that starts while the buffer's
        pattern side is still held in reset is aborted at once. While the buffer's pattern side is held in
        reset it counts as full, so the FIFOs and stages keep their records and drops count as FULL.
-       Capture, the bitmap, the FIFOs and the stages are not affected.
+       Capture, the bitmap, the FIFOs and the stages are not affected. A dump-and-clear aborted
+       this way leaves the words that it has swept cleared, and their dump records that have not
+       been taken at the drain port are lost.
    * - ``hresetn``
      - The registers, STATUS and the status copies return to their defaults, and the command in
        flight is forgotten by hclk. The pattern domain keeps running on its applied
-       configuration, and a command already taken there completes without reporting. Until the
-       command channel is seen idle (at least three hclk cycles after the release), BUSY reads 1
+       configuration, and a command already taken there completes, or is aborted by a later
+       reset, without setting REFUSED or ABORTED. Until the command channel is seen idle (at least
+       three hclk cycles and at most 200 ns after the release), BUSY reads 1
        and command writes get ERROR. Register reads and configuration writes work from the
        first cycle after the release.
 
@@ -590,7 +598,7 @@ Requests that meet
      - the sweep waits until the compare path and record path are empty; a sweep while armed is
        refused
    * - arm while a sweep runs
-     - ERROR, because the sweep keeps BUSY set
+     - ERROR, because the sweep keeps BUSY set; refused if an hclk reset has cleared BUSY
    * - two commands back to back
      - the second gets ERROR while the first is busy; software retries after BUSY clears
    * - configuration write during an apply

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -266,6 +266,12 @@
+@@ -268,6 +268,12 @@
  
  A drop in the same cycle as the clear sticky command leaves its counter at 1.
  
@@ -13,7 +13,7 @@
  The FIFO passes records to its stage against credits. It holds two credits after a pattern reset.
  In a cycle that starts with a record in the FIFO and at least one credit, the oldest record moves
  into the stage at the end of the cycle and one credit is spent.
-@@ -462,11 +468,15 @@
+@@ -465,11 +471,15 @@
       - ABORTED
       - sticky, write 1 to clear: a command was aborted by a pattern reset, or a sweep by a
         pattern or drain reset
@@ -30,7 +30,7 @@
  pattern-domain or drain-domain values, refreshed continuously by a handshake. A read returns a
  value that the source held at most 400 ns before the end of the read's first data-phase cycle,
  where the read data is registered, and every bit of one register comes from the same instant.
-@@ -481,9 +491,9 @@
+@@ -484,9 +494,9 @@
  so a STATUS read in the next transfer shows the command as busy. The command crosses to the
  pattern domain, acts there, and is acknowledged. BUSY clears once the acknowledge has reached hclk,
  the handshake has returned to idle and a status refresh requested after the acknowledge has been
@@ -43,7 +43,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -506,8 +516,8 @@
+@@ -511,8 +521,8 @@
       - sweeps all eight tiles (below)
       - capture is armed, or a sweep is still running (possible only after an hclk reset)
     * - clear sticky
@@ -54,7 +54,7 @@
       - never
  
  A refused command is acknowledged as usual, so BUSY clears, and REFUSED is set. Apply copies a
-@@ -547,8 +557,8 @@
+@@ -552,8 +562,8 @@
       - Everything on clk_pat returns to its reset state: capture is disarmed, CONFIGURED is
         cleared, the applied set returns to its defaults (masks 0, delay 0, cell fields 0), the
         vectors in the pipelines and the records in the FIFOs and output stages are discarded,
@@ -65,7 +65,7 @@
         The bitmap contents become undefined. The record buffer is emptied on both sides. A record
         already offered on the drain port stays offered until taken. Records taken while
         ``rst_pat_n`` is asserted can still come from before the reset, and at most one record from
-@@ -605,3 +615,5 @@
+@@ -613,3 +623,5 @@
       - the sweep waits, nothing is dropped
     * - STATUS W1C write and a new refusal in the same cycle
       - the bit stays set

@@ -765,9 +765,9 @@ module flu_model
     else begin
       in_reset = 0;
       reset_guard = 3;
-      // The count starts from 0 as the domain leaves reset on the second edge after the port
-      // release, so the vector sampled at that edge reads 0. The start is tied to the release
-      // and not to one sample edge, so records allow one cycle either way until the next pg_start.
+      // The block holds its count at 0 through the release edge, the second after the port rises,
+      // so it reads 2 for the vector sampled at the next edge. The model counts from the port's
+      // rise instead, and records allow one cycle either way until the next pg_start.
       count = 32'hFFFF_FFFE;
       count_known = 1;
       count_loose = 1;
