@@ -443,9 +443,10 @@ Measured on the ECO layout of commit c8ab8b1 (runs record *ECO 1: patch routing 
        netlist, and fail on a copy whose snapshot bit is reset.
    * - U
      - Sign-off crossings pass with the snapshot bit under its spare name, and shift timing
-       passes at every corner. The copy bit's shift hold at ff is +0.338 ns, and the views stage
-       gives a shift port-skew allowance of 1.10 ns at ff from clk_pat to hclk on the first clean
-       layout. The shift proof passes.
+       passes at every corner. In shift at ff the copy bit's hold slack is +1.123 ns from the
+       snapshot bit, which the views stage of the ECO layout gives as the skew by which hclk may
+       be later than clk_pat (integration notes, section ECO 1: DROPPED status bit), and
+       +0.338 ns on its own hold loop through the mux. The shift proof passes.
    * - V
      - Frozen passes with 51 nets rerouted, all patch nets, and no cell added, removed, resized or
        moved. The clock report at ss differs from release 1.2 by 3 to 4 ps on hclk, through

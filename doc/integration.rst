@@ -327,7 +327,8 @@ With ``scan_en`` at 1 every scan flop stores its scan input, so the functional d
 moves nothing while shifting. The shift constraints therefore take hold from the registers to
 the scan flops' D pins out of timing (``make shift-proof`` proves it from the cells' functions
 and the case analysis on every scan enable pin); setup stays timed, and so does hold from the
-ports. The only hold checks left between two trees are the two lockup-latch hops. A skew between
+ports. In the release 1.2 layout the only hold checks left between two trees are the two
+lockup-latch hops. A skew between
 two ports comes straight out of the hold slack of the paths towards the later port and out of
 the setup slack of the paths towards the earlier one. The table gives the smallest of these
 slacks over the three corners, each path assigned by the clock pins of its own launch and check,
@@ -358,9 +359,10 @@ constraints still timed the D pins, allowed only 0.037 ns at ff.
      - the lockup hop of chain 0
 
 The chip's test clock distribution may therefore put up to 16.2 ns between any two clock ports in
-either direction. Capture cycles with ``scan_en`` at 0 are not a mode of the block; a test that
-pulses the test clock with ``scan_en`` low brings the functional paths between the trees back
-into play and needs the functional insertion table above.
+either direction for the release 1.2 layout. The ECO 1 layout allows less between ``clk_pat`` and
+``hclk`` (section ECO 1: DROPPED status bit). Capture cycles with ``scan_en`` at 0 are not a mode
+of the block; a test that pulses the test clock with ``scan_en`` low brings the functional paths
+between the trees back into play and needs the functional insertion table above.
 
 Port budgets
 ------------
@@ -599,6 +601,20 @@ layout is ``make eco1`` on the release 1.2 database, and its masks and spares ar
        filler diodes
    * - ports, pins, outline, views
      - unchanged; the timing models and SPEF are written again from the ECO layout
+   * - shift skew between the clock ports
+     - less for ``hclk`` later than ``clk_pat`` (below); the others as in section Scan shift
+
+The copy bit ``spare_hclk_65_flop_a`` is a plain ``dfrtp_1`` on hclk, outside every chain. Its D
+comes from the clk_pat snapshot bit ``spare_clk_pat_16_flop_b`` through the group's two delay
+cells and a mux, and the shift constraints take hold out of timing only at scan flops' D pins, so
+this is a timed hold check from the clk_pat tree to the hclk tree in shift. Its hold slack, and so
+the skew by which ``hclk`` may be later than ``clk_pat`` in shift, is 1.123 ns at ff in the views
+stage of the ECO layout (1.677 ns at tt, 3.305 ns at ss), with the 50 ps hold uncertainty and the
+5% derates. The other figures of the skew table in section Scan shift move by at most 3 ps, and
+``hclk`` earlier than ``clk_pat`` is now bounded at 33.684 ns (ss) by the copy bit's setup. The
+chip's test clock distribution for the ECO 1 layout may therefore put up to 16.2 ns between any
+two clock ports in either direction, except ``hclk`` later than ``clk_pat``, which stays within
+that 1.123 ns.
 
 What rests on the typical-only SRAM view
 ----------------------------------------

@@ -1,5 +1,5 @@
 ECO 1: patch routing and sign-off
-================================
+=================================
 
 This record follows *ECO 1: first patch routing*. It covers the changes that took the patch
 routing from 9 violations to none, the sign-off runs of the ECO layout and what is still open.
@@ -79,6 +79,8 @@ read_data_q[18] D            not read           not read           shift setup +
 
 The hclk copy bit's data and the read-data bit in func were not read in that session (the query
 named no path), so their func figures rest on the sign-off run's slack check alone.
+The copy bit's shift hold figure is its own load-enable loop through the mux; its path from the
+snapshot bit has +1.123 ns at ff (runs record *ECO 1: shift skew between clk_pat and hclk*).
 
 Slew. On the first clean layout, ``electrical`` failed at ss in both modes on six nets: the two
 NOR outputs of spare_clk_pat_62, 135 um from the flag, at 1.147 ns and 1.119 ns, and four drop

@@ -52,12 +52,14 @@ Record                                     Stage       WNS (ns)             TNS 
 `2026-12-23-release-1-2.rst`_              release     +0.705 (clk_pat)     0.000       +0.051 ff   0           0           764,519
 `2026-12-23-eco-1.rst`_                    ECO         not timed            not timed   not timed   not run     9 (router)  not read
 `2026-12-23-eco-1-routing.rst`_            ECO         +0.705 (clk_pat)     0.000       +0.051 ff   not run     0           764,519
+`2026-12-24-eco-1-shift-skew.rst`_         views       +0.705 (not split)   0.000       +0.051 ff   not run     not run     not read
 =========================================  ==========  ===================  ==========  ==========  ==========  ==========  ===========
 
 .. _2026-12-20-synth-fifo-depth.rst: 2026-12-20-synth-fifo-depth.rst
 .. _2026-12-23-release-1-2.rst: 2026-12-23-release-1-2.rst
 .. _2026-12-23-eco-1.rst: 2026-12-23-eco-1.rst
 .. _2026-12-23-eco-1-routing.rst: 2026-12-23-eco-1-routing.rst
+.. _2026-12-24-eco-1-shift-skew.rst: 2026-12-24-eco-1-shift-skew.rst
 .. _2026-12-20-first-placement.rst: 2026-12-20-first-placement.rst
 .. _2026-12-20-stock-clock-tree.rst: 2026-12-20-stock-clock-tree.rst
 .. _2026-12-20-planned-clock-tree.rst: 2026-12-20-planned-clock-tree.rst

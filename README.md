@@ -55,7 +55,7 @@ eco1` now builds the ECO layout from a release 1.2 build that passes `make rebui
 patch on 30 spare cells (`eco/drop_summary.gates`) routes with no violation while every other
 net is held, li1 and the base layers stay as released, and no cell is added, removed, resized or
 moved. Its stage checksums are committed in `signoff/eco1_checksums.txt`, and a second build in
-another checkout wrote the same 16 files (`make eco1-rebuild-check`). `signoff run signoff/flu_eco1.toml` on that layout ended `SIGNOFF PASS flu_eco1: 30 passed`, with equiv, gate simulation, frozen (no cell added, removed, resized or moved) and the goals passing. What is not
+another checkout wrote the same 16 files (`make eco1-rebuild-check`), as did a build of a clean checkout of commit `e39481a` with an empty build folder (runs record *ECO 1: shift skew between clk_pat and hclk*). `signoff run signoff/flu_eco1.toml` on that layout ended `SIGNOFF PASS flu_eco1: 30 passed`, with equiv, gate simulation, frozen (no cell added, removed, resized or moved) and the goals passing. In shift, the ECO layout lets the top put `hclk` at most 1.123 ns later than `clk_pat`, through the new copy bit (integration notes, section *ECO 1: DROPPED status bit*). What is not
 signed off stands in `signoff/pending`: the clock report of the ECO layout differs from release
 1.2 by 3 ps on hclk, because patch wires couple to hclk wires; `make eco-mask-compare` still
 reports li1 as changed where a plain XOR of the two GDS files finds li1 equal; the tile leaf
