@@ -1018,10 +1018,10 @@ channel. The port-1 side of each tile, with ``clk1``, ``csb1`` and most of ``add
 the column channel and the clk_pat trunk. The port-0 side faces the west band in the west column
 and the record band in the east column.
 
-The record macros are mirrored, never rotated. The north macro is placed in R0 and the south
-macro in MX, so that both port-0 corners face the channel between them and the arbiter to the
-west. The port-1 pins then lie on the outer and east edges, toward the drain pipeline in the east
-strip, as far as the pin map allows.
+The record macros are mirrored, never rotated. The south macro (``u_ram_low``) is placed in R0
+and the north macro (``u_ram_high``) in MX, so that both ``dout1`` edges face the channel between
+them, which opens east onto the drain registers. The write port's pins lie on the outer edges,
+with ``csb0`` at the outer end of the west edge.
 
 Macros are placed on the manufacturing grid with their top edges on the routing grid. The
 channels between macros carry soft placement blockages at their mouths so that the placer cannot
@@ -1376,6 +1376,10 @@ Three drawn mutants survive the testbench. Each was analysed, and none is answer
        the acknowledge instead of two, and reads non-zero one hclk cycle sooner. The
        specification gives the copies' maximum age and no earliest refresh time, so a test from
        the specification cannot tell the two apart.
+
+After a pattern reset the bench accepts a record's cycle count one above or below the model's
+until the next paired ``pg_start``, so no test checks the count's origin after a reset that the
+interface specification states (section Address alignment).
 
 The project's scripts cover what the sign-off command does not measure. Each fails when its
 input, its tool or a report section is missing.
