@@ -447,7 +447,8 @@ There is one command channel, a four-phase request and acknowledge that carries 
 command write while any command is busy gets an AHB ERROR response and is not taken, so commands act
 in the order written. Busy shows from the write until the command has acted and the handshake is
 idle again. A sweep is acknowledged when it finishes, is refused or is aborted, and stays busy until
-then.
+then, unless an hclk reset makes hclk forget it: it then runs on without an acknowledge, and arm
+and sweeps are refused until it ends.
 
 The pattern side acknowledges without acting, and returns a result that sets the sticky REFUSED
 bit in hclk, in these cases:
