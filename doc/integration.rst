@@ -614,7 +614,7 @@ stage of the ECO layout (1.677 ns at tt, 3.305 ns at ss), with the 50 ps hold un
 ``hclk`` earlier than ``clk_pat`` is now bounded at 33.684 ns (ss) by the copy bit's setup. The
 chip's test clock distribution for the ECO 1 layout may therefore put up to 16.2 ns between any
 two clock ports in either direction, except ``hclk`` later than ``clk_pat``, which stays within
-that 1.123 ns.
+this allowance.
 
 What rests on the typical-only SRAM view
 ----------------------------------------
